@@ -46,52 +46,74 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength [dict get $domains clk]] clk flops, [llength [dict get $domains ring_clk]] ring_clk flops"
 
+# CLOCK BRANCHES
+# Neighbouring flops under different root gates see the clock up to a hundred picoseconds
+# apart, and a shift path between them needs hold buffers. The clk flops are therefore
+# ordered branch by branch, so that a chain changes branch at most once or twice.
+proc root_gate {net} {
+  if {[info exists ::root_of($net)]} {
+    return $::root_of($net)
+  }
+  set root free
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] && [string match *_gate.gate [$driver getName]]} {
+      set root [$driver getName]
+    } else {
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set input_term [$driver findITerm $input]
+      if {$input_term ne "NULL" && [$input_term getNet] ne "NULL"} {
+        set root [root_gate [$input_term getNet]]
+      }
+    }
+  }
+  set ::root_of($net) $root
+}
+
 # ORDER BY LOCATION
-# A chain runs south through the west half of its strip and back north through the east
-# half, so that both of its ends lie near the scan pins on the north edge. Each half is
-# walked in bands of 2 um, in alternate directions.
+# Within a branch the flops are walked in bands of 4 um from north to south, in alternate
+# directions.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc walk {entries southward} {
-  set band [expr {2 * $::dbu}]
+proc serpentine {insts} {
+  set band [expr {4 * $::dbu}]
   set keyed {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    set row [expr {$y / $band}]
-    if {$southward} {
-      set row [expr {-$row}]
-    }
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set row [expr {-($y / $band)}]
     lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
   }
   set ordered [lsort -integer -index 1 $keyed]
   lmap entry [lsort -integer -index 2 $ordered] { lindex $entry 0 }
 }
 
-proc strip_order {entries} {
-  set sorted [lsort -integer -index 1 $entries]
-  set half [expr {[llength $sorted] / 2}]
-  concat [walk [lrange $sorted 0 [expr {$half - 1}]] 1] [walk [lrange $sorted $half end] 0]
+set branches [dict create]
+foreach inst [dict get $domains clk] {
+  dict lappend branches [root_gate [[$inst findITerm CLK] getNet]] $inst
+}
+set core_flops {}
+foreach root [lsort [dict keys $branches]] {
+  set flops [dict get $branches $root]
+  puts "scan: branch $root, [llength $flops] flops"
+  set core_flops [concat $core_flops [serpentine $flops]]
 }
 
-proc located {insts} {
-  lmap inst $insts { concat [list $inst] [center $inst] }
-}
-
-# Chains 0 to 14 take equal strips of the clk flops from west to east, chain 15 every
-# ring_clk flop.
+# Chains 0 to 14 take equal runs of that order, chain 15 every ring_clk flop.
 set core_chains 15
-set core_flops [lsort -integer -index 1 [located [dict get $domains clk]]]
 set count [llength $core_flops]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [strip_order [lrange $core_flops $first $last]]
+  lappend chains [lrange $core_flops $first $last]
 }
-lappend chains [strip_order [located [dict get $domains ring_clk]]]
+lappend chains [serpentine [dict get $domains ring_clk]]
 
 # A chain must not end on the first stage of a synchronizer, whose output may be
 # metastable at capture. The last two flops trade places where it would.
