@@ -3,7 +3,7 @@ DLP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 endif
 DLP_BUILD ?= $(DLP_ROOT)/build/dlp
 
-.PHONY: check-slvt check-gating check-four-state
+.PHONY: check-slvt check-gating check-four-state check-scan-flush
 
 # SLVT SHARE
 check-slvt: $(DLP_BUILD)/4_place.odb
@@ -21,3 +21,14 @@ check-gating: $(DLP_BUILD)/1_synth.odb $(DLP_BUILD)/4_place.odb
 check-four-state: $(DLP_BUILD)/1_synth.v
 	cd $(DLP_ROOT) && env DLP_NETLIST=$(DLP_BUILD)/1_synth.v DLP_CHECK_WORK=$(DLP_BUILD)/checks/four_state \
 	  scripts/four_state_reset.sh
+
+# SCAN FLUSH
+# DLP_NETLIST may name another netlist, such as a copy with a planted fault, and DLP_SCAN_REPORT
+# another chain report.
+DLP_NETLIST ?= $(DLP_BUILD)/6_final.v
+DLP_SCAN_REPORT ?= $(DLP_BUILD)/reports/scan_chains.txt
+DLP_SCAN_FLUSH_WORK ?= $(DLP_BUILD)/checks/scan_flush
+
+check-scan-flush: $(DLP_NETLIST)
+	cd $(DLP_ROOT) && env DLP_NETLIST=$(abspath $(DLP_NETLIST)) DLP_SCAN_REPORT=$(abspath $(DLP_SCAN_REPORT)) \
+	  DLP_CHECK_WORK=$(abspath $(DLP_SCAN_FLUSH_WORK)) python3 scripts/scan_flush.py
