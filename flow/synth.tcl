@@ -20,6 +20,13 @@ techmap -map $::env(DLP_ROOT)/flow/enable_flops.v
 techmap
 opt_merge
 opt_clean
+
+
+# The deframer's port registers keep their enable in the data path, so that they hang on the
+# free clock next to the IFFT stream's gates. The IFFT stream's registers stay gated, because
+# m_axis_tready would otherwise fan out to all 264 of them late in the cycle. The clock gate
+# pass works on whole modules only, so the enables are unmapped first.
+dffunmap -ce-only dlp/c:parser.port_* dlp/c:parser.s_axis_tready*
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(DLP_CLOCK_GATE_MIN)
 
 # Every gate, the root gates of the RTL included, takes its test enable from scan_en.

@@ -279,6 +279,7 @@ module dlp
   ) array (
     .clk_array            (clk_array),
     .clk_output           (clk_output),
+    .port_clk             (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
     .wt_rd_data           (wt_rd_data),

@@ -6,6 +6,7 @@ module dlp_array
 ) (
   input  logic                                clk_array,
   input  logic                                clk_output,
+  input  logic                                port_clk,       // free-running, for the stream's port registers
   input  logic                                rst,
   input  logic                                scan_en,
   input  logic [24*NUM_ANTENNAS-1:0]          wt_rd_data,     // antenna a at [24a+23:24a] = {Q, I}
@@ -171,6 +172,7 @@ module dlp_array
 
   dlp_egress u_egress (
     .clk          (clk_output),
+    .port_clk     (port_clk),
     .rst          (rst),
     .re_issue     (re_issue),
     .re_valid     (re_valid),

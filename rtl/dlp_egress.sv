@@ -1,6 +1,7 @@
 // Output window reader, output queue and IFFT stream master.
 module dlp_egress (
   input  logic         clk,
+  input  logic         port_clk,       // free-running, for the stream's port registers
   input  logic         rst,
   input  logic         re_issue,
   input  logic         re_valid,
@@ -152,6 +153,8 @@ module dlp_egress (
   end
 
   // OUTPUT QUEUE
+  // The stream registers run on the free clock with the deframer's port registers, so that all
+  // port registers share one clock branch. Their sources hold while the output gate is off.
 
   // Two entries (the stream register and a spare), counted together with the read in flight
   logic         arriving;
@@ -183,7 +186,7 @@ module dlp_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
     end else if (out_ready) begin
@@ -191,14 +194,14 @@ module dlp_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (out_ready & (spare_valid | arriving)) begin
       m_axis_tdata <= spare_valid ? spare_data : read_data;
     end
   end
 
   // The stream's control fields are reset, so that none of them is unknown after reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       m_axis_tuser <= '0;
       m_axis_tlast <= 1'b0;
