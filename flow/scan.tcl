@@ -73,24 +73,53 @@ proc root_gate {net} {
   set ::root_of($net) $root
 }
 
-# ORDER BY LOCATION
-# Within a branch the flops are walked in bands of 4 um from north to south, in alternate
-# directions.
+# ORDER BY GATE AND LOCATION
+# Flops behind one leaf gate share a subtree and see the clock together, so a shift path
+# between them needs no delay. Within a branch the chain therefore takes one leaf gate's flops
+# after another, the gates in order of their centre and the flops of each in order of place.
+# Both are walked in bands of 4 um from north to south, in alternate directions.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc serpentine {insts} {
+proc serpentine {entries} {
   set band [expr {4 * $::dbu}]
   set keyed {}
-  foreach inst $insts {
-    lassign [center $inst] x y
-    set row [expr {-($y / $band)}]
-    lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+  foreach entry $entries {
+    lassign $entry item x y
+    set row [expr {-(int($y) / $band)}]
+    lappend keyed [list $item [expr {$row % 2 ? -$x : $x}] $row]
   }
-  set ordered [lsort -integer -index 1 $keyed]
+  set ordered [lsort -real -index 1 $keyed]
   lmap entry [lsort -integer -index 2 $ordered] { lindex $entry 0 }
+}
+
+proc located {insts} {
+  lmap inst $insts { concat [list $inst] [center $inst] }
+}
+
+proc gate_order {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [center $inst] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set ordered {}
+  foreach net [serpentine $centres] {
+    set ordered [concat $ordered [serpentine [located [dict get $groups $net]]]]
+  }
+  list [dict size $groups] $ordered
 }
 
 set branches [dict create]
@@ -99,9 +128,9 @@ foreach inst [dict get $domains clk] {
 }
 set core_flops {}
 foreach root [lsort [dict keys $branches]] {
-  set flops [dict get $branches $root]
-  puts "scan: branch $root, [llength $flops] flops"
-  set core_flops [concat $core_flops [serpentine $flops]]
+  lassign [gate_order [dict get $branches $root]] gates flops
+  puts "scan: branch $root, [llength $flops] flops behind $gates clock nets"
+  set core_flops [concat $core_flops $flops]
 }
 
 # Chains 0 to 14 take equal runs of that order, chain 15 every ring_clk flop.
@@ -113,7 +142,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
   lappend chains [lrange $core_flops $first $last]
 }
-lappend chains [serpentine [dict get $domains ring_clk]]
+lappend chains [lindex [gate_order [dict get $domains ring_clk]] 1]
 
 # A chain must not end on the first stage of a synchronizer, whose output may be
 # metastable at capture. The last two flops trade places where it would.
@@ -160,6 +189,38 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   if {![llength $ports]} {
     odb::dbNet_destroy $net
+  }
+}
+
+# Synthesis put a buffer between each tied scan output and its port. Those buffers and their
+# ties go too, so that each scan output keeps only the port buffer of its chain as a driver.
+foreach term [$block getBTerms] {
+  if {![string match scan_out* [$term getName]]} {
+    continue
+  }
+  foreach iterm [[$term getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set ties {}
+    foreach driver [$input_net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend ties [$driver getInst]
+      }
+    }
+    if {![string match BUF* [[$buffer getMaster] getName]] || [llength $ties] != 1
+        || ![string match TIELO* [[[lindex $ties 0] getMaster] getName]]} {
+      error "scan: [$term getName] is driven by [$buffer getName], which is not a tied buffer"
+    }
+    $iterm disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    if {[llength [$input_net getITerms]] == 1} {
+      odb::dbInst_destroy [lindex $ties 0]
+      odb::dbNet_destroy $input_net
+    }
   }
 }
 
@@ -243,6 +304,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set ending [$block findInst scan_out_buffer_$chain]
   if {[llength $loads] != 0 || [[$ending findITerm A] getNet] ne $net} {
     error "scan: chain $chain does not reach scan_out\[$chain\]"
+  }
+  set drivers 0
+  foreach iterm [[[$block findBTerm scan_out\[$chain\]] getNet] getITerms] {
+    incr drivers [$iterm isOutputSignal]
+  }
+  if {$drivers != 1} {
+    error "scan: scan_out\[$chain\] has $drivers drivers"
   }
   set clock [clock_source [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]]
   puts $report "chain $chain clock $clock length [llength $names] scan_in\[$chain\] -> scan_out\[$chain\]"
