@@ -11,9 +11,52 @@ foreach cell {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout $library/$cell
 }
 
+# PORT REGISTERS
+# The stream port registers stand over their pins in the south band, in antenna and bit order,
+# and stay there while the rest of the logic is placed around them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set rows [lmap entry [lsort -integer -index 1 [lmap row [$block getRows] {
+  list $row [lindex [$row getOrigin] 1]
+}]] { lindex $entry 0 }]
+
+set targets [stream_port_registers $block]
+set port_registers [lmap target $targets { lindex $target 0 }]
+
+# Four rows along the south edge are filled from west to east, each register going into the
+# lowest row that is free at its pin.
+set band_rows 4
+set row_ends [lrepeat $band_rows [$core xMin]]
+foreach target [lsort -integer -index 1 $targets] {
+  lassign $target register pin_x
+  set width [[$register getMaster] getWidth]
+  set wanted [expr {max($pin_x - $width / 2, [$core xMin])}]
+  set chosen 0
+  for {set row 0} {$row < $band_rows} {incr row} {
+    if {[lindex $row_ends $row] <= $wanted} {
+      set chosen $row
+      break
+    }
+    if {[lindex $row_ends $row] < [lindex $row_ends $chosen]} {
+      set chosen $row
+    }
+  }
+  set x [expr {max($wanted, [lindex $row_ends $chosen])}]
+  set x [expr {min($x, [$core xMax] - $width)}]
+  set row [lindex $rows $chosen]
+  $register setOrient [$row getOrient]
+  $register setLocation $x [lindex [$row getOrigin] 1]
+  $register setPlacementStatus LOCKED
+  lset row_ends $chosen [expr {$x + $width}]
+}
+puts "global_place: [llength $port_registers] port registers placed over their pins"
+
 # Each timing-driven pass repairs and rebuffers the whole netlist on one thread, several
 # minutes at this size, so the nets are weighted once, at 30% overflow.
 global_placement -timing_driven -timing_driven_net_reweight_overflow 30 -routability_driven \
   -density 0.60
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 global_connect
 write_db $build/4_1_global_place.odb

@@ -28,3 +28,65 @@ proc read_stage {name} {
   # falling-edge and clock-gating cells, which only synthesis and the scan swap place.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 }
+
+# Stream port registers with the x of their pins. An input's register is found through at most
+# one cell, an output's through inverters and buffers.
+proc is_register {inst} {
+  regexp {^(DFF|SDFH)} [[$inst getMaster] getName]
+}
+
+proc port_register {term} {
+  set net [$term getNet]
+  if {[$term getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        return $inst
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
+          return [$load getInst]
+        }
+      }
+    }
+    return ""
+  }
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_register $driver]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc stream_port_registers {block} {
+  set found {}
+  set targets {}
+  foreach term [$block getBTerms] {
+    if {![regexp {^(s_axis|m_axis)_} [$term getName]]} {
+      continue
+    }
+    set register [port_register $term]
+    if {$register eq "" || [dict exists $found [$register getName]]} {
+      continue
+    }
+    dict set found [$register getName] 1
+    set box [[lindex [$term getBPins] 0] getBBox]
+    lappend targets [list $register [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  return $targets
+}
