@@ -32,3 +32,16 @@ DLP_SCAN_FLUSH_WORK ?= $(DLP_BUILD)/checks/scan_flush
 check-scan-flush: $(DLP_NETLIST)
 	cd $(DLP_ROOT) && env DLP_NETLIST=$(abspath $(DLP_NETLIST)) DLP_SCAN_REPORT=$(abspath $(DLP_SCAN_REPORT)) \
 	  DLP_CHECK_WORK=$(abspath $(DLP_SCAN_FLUSH_WORK)) python3 scripts/scan_flush.py
+
+# POWER RATIOS
+# DLP_DB, DLP_NETLIST and DLP_SPEF may name other views of one design, and DLP_SPEF=placement
+# estimates the parasitics from placement instead of reading them.
+DLP_DB ?= $(DLP_BUILD)/6_final.odb
+DLP_SPEF ?= $(DLP_BUILD)/6_final.spef
+DLP_POWER_WORK ?= $(DLP_BUILD)/checks/power
+
+.PHONY: check-power
+check-power: $(DLP_DB) $(DLP_NETLIST)
+	cd $(DLP_ROOT) && env DLP_DB=$(abspath $(DLP_DB)) DLP_NETLIST=$(abspath $(DLP_NETLIST)) \
+	  DLP_SPEF=$(if $(filter placement,$(DLP_SPEF)),placement,$(abspath $(DLP_SPEF))) \
+	  DLP_CHECK_WORK=$(abspath $(DLP_POWER_WORK)) scripts/power_ratios.sh
