@@ -8,10 +8,14 @@ set report $build/reports
 file mkdir $report
 
 # GLOBAL ROUTE
-# M1 is left to the cell pins, as in placement. A quarter of each layer is held back for
-# the detailed router.
+# M1 is left to the cell pins, as in placement. M2 and M3 also reach every pin, and with a
+# quarter of each layer held back the detailed router's first pass left 22,000 violations,
+# nearly all of them there. Half of M2 and 40% of M3 are now held back, so that long nets
+# climb to M4 to M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report/6_1_congestion.rpt \
   -allow_congestion -verbose
@@ -74,8 +78,10 @@ timing_summary repaired
 write_db $build/6_0_global_route.odb
 
 # DETAILED ROUTE
+# The router stops after 30 passes, so that a run which does not converge still leaves a
+# database with its violations listed.
 detailed_route -output_drc $report/6_1_route_drc.rpt -output_maze $build/6_1_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
 write_db $build/6_1_route.odb
 
 puts "route: [count_markers $report/6_1_route_drc.rpt] violations after detailed route"
