@@ -307,8 +307,31 @@ Floorplan
 ---------
 
 We estimate about 11,900 um2 of macros and 10,000 to 12,000 um2 of standard cells, so 53% utilization
-gives a core of about 42,000 um2, roughly 232 by 184 um (aspect ratio 1.26). The outline is fixed at RTL
-freeze from the measured cell area.
+gave a first core of about 42,000 um2, roughly 232 by 184 um (aspect ratio 1.26).
+
+The RTL is frozen at commit acce019. Its synthesized netlist holds 9,936 um2 of standard cells, with every
+flop counted at the area of its scan twin, and the nine macros take 11,900 um2 (``flow/floorplan.tcl``,
+logged in ``2_floorplan.log``). At 53% utilization and a target aspect ratio of 1.25, which becomes 1.244 once the height is
+rounded to whole row pairs, this gives the fixed outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 226.42
+     - 181.98
+     - 41,204.3
+   * - Die (core and a 1.08 um margin)
+     - 228.58
+     - 184.14
+     - 42,091.1
+
+Every row then starts on the same rail. Later RTL changes
+need a reason from a report, a review finding or a failing test, and keep this outline.
 
 - South band, about 20 um deep, with no macro: the deframer port registers at the west corner, then
   the output registers over their pins in antenna and bit order.

@@ -25,15 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds the cells and macros at 53% and is 1.25 times as wide as it is tall. Its
-# height is a whole number of row pairs, so that every row starts on the same rail.
-set utilization 0.53
-set aspect_ratio 1.25
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect_ratio) / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+# The outline was fixed at RTL freeze (commit acce019) from that netlist's cell and macro
+# area at 53% utilization and an aspect ratio of 1.25. The height is 337 row pairs, so that
+# every row starts on the same rail, and the width 4,193 sites. The utilization reported at
+# the end follows the current netlist.
+set core_width 226.422
+set core_height 181.980
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
