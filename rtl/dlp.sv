@@ -38,6 +38,7 @@ module dlp
 
   // RESETS
   logic rst;
+  logic gates_open;
   logic ring_rst;
 
   // BRANCH CLOCKS
@@ -117,50 +118,52 @@ module dlp
   logic                       node_out_valid;
 
   dlp_reset_sync core_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst        (rst),
+    .gates_open (gates_open)
   );
 
   dlp_reset_sync ring_reset_sync (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .rst   (ring_rst)
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .rst        (ring_rst),
+    .gates_open ()
   );
 
   // ROOT CLOCK GATES
   // Every branch runs while its reset is asserted, so the synchronous resets take effect.
   dlp_clock_gate parse_gate (
     .clk       (clk),
-    .enable    (parser_clock_request || rst),
+    .enable    (parser_clock_request || gates_open),
     .scan_en   (scan_en),
     .gated_clk (clk_parse)
   );
 
   dlp_clock_gate join_gate (
     .clk       (clk),
-    .enable    (writer_clock_request || reader_clock_request || rst),
+    .enable    (writer_clock_request || reader_clock_request || gates_open),
     .scan_en   (scan_en),
     .gated_clk (clk_join)
   );
 
   dlp_clock_gate expand_gate (
     .clk       (clk),
-    .enable    (expand_clock_request || rst),
+    .enable    (expand_clock_request || gates_open),
     .scan_en   (scan_en),
     .gated_clk (clk_expand)
   );
 
   dlp_clock_gate array_gate (
     .clk       (clk),
-    .enable    (array_clock_request || rst),
+    .enable    (array_clock_request || gates_open),
     .scan_en   (scan_en),
     .gated_clk (clk_array)
   );
 
   dlp_clock_gate output_gate (
     .clk       (clk),
-    .enable    (output_clock_request || rst),
+    .enable    (output_clock_request || gates_open),
     .scan_en   (scan_en),
     .gated_clk (clk_output)
   );

@@ -153,8 +153,10 @@ module dlp_egress (
   end
 
   // OUTPUT QUEUE
-  // The stream registers run on the free clock with the deframer's port registers, so that all
-  // port registers share one clock branch. Their sources hold while the output gate is off.
+  // The stream registers and the spare entry run on the free clock with the deframer's port
+  // registers. m_axis_tready then meets only gates on that clock, which see it with the port
+  // registers and not at the top of the output branch. Their sources hold while the output gate
+  // is off.
 
   // Two entries (the stream register and a spare), counted together with the read in flight
   logic         arriving;
@@ -219,7 +221,7 @@ module dlp_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (arriving & (spare_valid | ~out_ready)) begin
       spare_data <= read_data;
       spare_user <= arriving_user;
