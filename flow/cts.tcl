@@ -40,92 +40,50 @@ read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 estimate_parasitics -placement
 timing_summary tree
 
+# ROOT GATE ENABLE
+# The root gates see the clock at the top of the tree, some 300 ps before the registers. The
+# flop that holds them open during reset moves next to the nearest of them and takes its
+# clock from the same net, so that it launches with the gates.
+set gates_flop [$block findInst core_reset_sync.gates_open_reg]
+lassign [$gates_flop getLocation] flop_x flop_y
+set nearest ""
+foreach inst [$block getInsts] {
+  if {![string match *_gate.gate [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs($gate_x - $flop_x) + abs($gate_y - $flop_y)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $inst
+    set nearest_distance $distance
+  }
+}
+set gates_clock [$gates_flop findITerm CLK]
+$gates_clock disconnect
+$gates_clock connect [[$nearest findITerm CLK] getNet]
+$gates_flop setLocation {*}[$nearest getLocation]
+puts "cts: [$gates_flop getName] clocked beside [$nearest getName]"
+
 # PORT BRANCH
 # The stream ports are timed from the mean clock arrival at their registers, and every port
-# register must see the clock within 30 ps of that mean. The tree leaves them on several leaf
-# nets, under the stream's gates and beside them. The port registers of a leaf net that sees
-# the clock more than 20 ps before the latest move behind a chain of buffers on that net.
-set trim_master [$db findMaster BUFx2_ASAP7_75t_SL]
-set trim_step 20.0
-set trim_tolerance 20.0
-set trim_count 0
-
-proc port_groups {} {
-  set groups [dict create]
-  foreach target [stream_port_registers $::block] {
-    set register [lindex $target 0]
-    dict lappend groups [[[$register findITerm CLK] getNet] getName] $register
-  }
-  return $groups
+# register must see the clock within 30 ps of that mean. The spread of the leaf nets that
+# clock them is reported here.
+set port_groups [dict create]
+foreach target [stream_port_registers $block] {
+  set register [lindex $target 0]
+  dict lappend port_groups [[[$register findITerm CLK] getNet] getName] $register
 }
-
-proc group_arrival {registers} {
+set group_arrivals {}
+dict for {net registers} $port_groups {
   set total 0.0
   foreach register $registers {
     set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
   }
-  expr {$total / [llength $registers]}
+  lappend group_arrivals [expr {$total / [llength $registers]}]
 }
-
-proc report_port_groups {label} {
-  set arrivals {}
-  foreach {net registers} [port_groups] {
-    lappend arrivals [group_arrival $registers]
-  }
-  set arrivals [lsort -real $arrivals]
-  puts [format "cts: %s, %d port register groups from %.1f to %.1f ps at the slow corner" \
-    $label [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
-  return $arrivals
-}
-
-for {set round 0} {$round < 3} {incr round} {
-  set latest [lindex [report_port_groups "port branch round $round"] end]
-  set changed 0
-  foreach {net_name registers} [port_groups] {
-    set early [expr {$latest - [group_arrival $registers]}]
-    if {$early < $trim_tolerance} {
-      continue
-    }
-    set buffers [expr {max(1, int(round(($early - $trim_tolerance / 2) / $trim_step)))}]
-    if {$buffers < 1} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach register $registers {
-      lassign [$register getLocation] register_x register_y
-      incr x $register_x
-      incr y $register_y
-    }
-    set x [expr {$x / [llength $registers]}]
-    set y [expr {$y / [llength $registers]}]
-    set net [$block findNet $net_name]
-    for {set index 0} {$index < $buffers} {incr index} {
-      set buffer [odb::dbInst_create $block $trim_master port_clock_trim_$trim_count]
-      set output [odb::dbNet_create $block port_clock_trim_$trim_count]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net $output
-      incr trim_count
-    }
-    foreach register $registers {
-      set clock [$register findITerm CLK]
-      $clock disconnect
-      $clock connect $net
-    }
-    set changed 1
-  }
-  if {!$changed} {
-    break
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
-report_port_groups "port branch with $trim_count trim buffers"
+set group_arrivals [lsort -real $group_arrivals]
+puts [format "cts: %d port register groups from %.1f to %.1f ps at the slow corner" \
+  [llength $group_arrivals] [lindex $group_arrivals 0] [lindex $group_arrivals end]]
 
 # SRAM BRANCHES
 # Each macro stays below the root gate of its unit and takes its clock from a buffer of its
