@@ -24,21 +24,24 @@ bench:
 
 # FLOW
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/dlp/4_place.odb
 
 # SIGN-OFF
-# The stages after placement are not complete yet, so the run judges what exists. The project's own
-# checks run after it, and every one of them runs even when another fails.
-signoff: place
+# The whole flow to GDS and the hand-off views, then the command and the project's own checks.
+# Every check runs even when another fails.
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) check-gating || status=1; \
 	$(MAKE) check-four-state || status=1; \
+	$(MAKE) check-scan-flush || status=1; \
+	$(MAKE) check-power || status=1; \
 	exit $$status
 
 ci:

@@ -29,7 +29,7 @@ $(DLP_BUILD)/5_cts.odb: $(DLP_STAMPS)/cts.sha1
 $(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/route.sha1
 	$(call dlp_openroad,route.tcl,6_1_route)
 
-$(DLP_BUILD)/6_final.odb $(DLP_BUILD)/6_final.def $(DLP_BUILD)/6_final.v &: $(DLP_STAMPS)/final.sha1
+$(DLP_BUILD)/6_final.odb $(DLP_BUILD)/6_final.def $(DLP_BUILD)/6_final.v $(DLP_BUILD)/6_final.spef &: $(DLP_STAMPS)/final.sha1
 	$(call dlp_openroad,finish.tcl,6_final)
 
 # GDS
@@ -49,3 +49,16 @@ $(DLP_BUILD)/6_final.gds: $(DLP_BUILD)/6_final.def
 	  -rd in_def=$(DLP_BUILD)/6_final.def -rd in_files="$(DLP_CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$(DLP_BUILD)/6_final.gds -rd tech_file=$(DLP_BUILD)/dlp.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(DLP_LOGS)/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, extracted parasitics, constraints and a timing model for each corner.
+.PHONY: views
+views: $(DLP_BUILD)/views/dlp_slow.lib $(DLP_BUILD)/views/dlp_fast.lib
+
+$(DLP_BUILD)/views/dlp_slow.lib: $(DLP_BUILD)/6_final.odb $(DLP_BUILD)/6_final.gds $(DLP_FLOW)/views.tcl
+	mkdir -p $(@D)
+	$(call dlp_openroad,views.tcl,views_slow,DLP_CORNER=slow)
+
+$(DLP_BUILD)/views/dlp_fast.lib: $(DLP_BUILD)/6_final.odb $(DLP_FLOW)/views.tcl
+	mkdir -p $(@D)
+	$(call dlp_openroad,views.tcl,views_fast,DLP_CORNER=fast)

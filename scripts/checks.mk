@@ -6,13 +6,13 @@ DLP_BUILD ?= $(DLP_ROOT)/build/dlp
 .PHONY: check-slvt check-gating check-four-state check-scan-flush
 
 # SLVT SHARE
-check-slvt: $(DLP_BUILD)/4_place.odb
-	cd $(DLP_ROOT) && env DLP_DB=$(DLP_BUILD)/4_place.odb \
+check-slvt: $(DLP_BUILD)/6_final.odb
+	cd $(DLP_ROOT) && env DLP_DB=$(DLP_BUILD)/6_final.odb \
 	  openroad -no_init -exit scripts/check_slvt_share.tcl
 
 # GATING SHARE
-# Both databases are checked, and either one failing fails the target.
-check-gating: $(DLP_BUILD)/1_synth.odb $(DLP_BUILD)/4_place.odb
+# The synthesized and the routed databases are checked, and either one failing fails the target.
+check-gating: $(DLP_BUILD)/1_synth.odb $(DLP_BUILD)/6_final.odb
 	cd $(DLP_ROOT) && status=0 && for database in $^; do \
 	  env DLP_DB=$$database openroad -no_init -exit scripts/check_gating_share.tcl || status=1; \
 	done && exit $$status

@@ -3,13 +3,14 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build/dlp"
 stage = "6_final"
 synth = "1_synth"
 
 [files]
-synth = "build/dlp/$synth.v"
-odb = "build/dlp/$stage.odb"
-gds = "build/dlp/6_final.gds"
+synth = "$build/$synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
