@@ -309,10 +309,12 @@ Floorplan
 We estimate about 11,900 um2 of macros and 10,000 to 12,000 um2 of standard cells, so 53% utilization
 gave a first core of about 42,000 um2, roughly 232 by 184 um (aspect ratio 1.26).
 
-The RTL is frozen at commit acce019. Its synthesized netlist holds 9,936 um2 of standard cells, with every
-flop counted at the area of its scan twin, and the nine macros take 11,900 um2 (``flow/floorplan.tcl``,
-logged in ``2_floorplan.log``). At 53% utilization and a target aspect ratio of 1.25, which becomes 1.244 once the height is
-rounded to whole row pairs, this gives the fixed outline:
+The RTL is frozen at commit 0a83038. The outline was fixed one RTL commit earlier (acce019), whose
+synthesized netlist held 9,936 um2 of standard cells, with every flop counted at the area of its scan
+twin, beside 11,900 um2 of macros (``flow/floorplan.tcl``, logged in ``2_floorplan.log``). At 53%
+utilization and a target aspect ratio of 1.25, which becomes 1.244 once the height is rounded to whole
+row pairs, this gives the outline below. The frozen netlist measures 9,890 um2 of cells, 52.88% of this
+core.
 
 .. list-table::
    :header-rows: 1
