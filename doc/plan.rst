@@ -292,7 +292,10 @@ are low.
 - A ring node released in mid-packet ignores the ring until ``ring_in_valid`` has been low.
 
 Every clock gate forces its enable on while its domain's synchronized reset is asserted, so that a
-synchronous reset reaches every flop even when the gate's enable would otherwise be off.
+synchronous reset reaches every flop even when the gate's enable would otherwise be off. The root gates
+take this from a reset flop of their own (``gates_open``), released one edge after ``rst``. It is
+clocked beside the root gates, which see the clock at the top of the tree, some 300 ps before the
+registers.
 
 Every functional flop is a scan flop on a chain. Chains 0 to 14 hold ``clk`` flops and chain 15 holds
 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is needed. Clock gates are ICG
@@ -301,7 +304,12 @@ array, output) has a gate at its root, so that in idle the tree below it stops. 
 flops sit behind clock gates.
 
 In the clock tree, SRAM clock pins get their own early branch so that hold at the SRAM inputs is met by
-the tree, and the port registers of both streams sit on one balanced branch along the south edge.
+the tree, and the port registers of both streams sit on one balanced branch along the south edge. All
+stream port registers, and the output queue's spare entry, run on the free clock. The deframer's port
+registers have no leaf gate, and the IFFT stream's registers and the spare entry keep theirs, because
+``m_axis_tready`` would otherwise reach all 264 register enables late in the cycle. Placement puts
+every port register over its pin, so that the tree's leaf nets there arrive within about 25 ps of each
+other.
 
 Floorplan
 ---------

@@ -1,0 +1,124 @@
+Port registers, scan order and the clock tree
+=============================================
+
+Three passes took the frozen floorplan through scan stitching and the clock tree
+(``flow/scan.tcl``, ``flow/cts.tcl``), each in a build folder of its own. Figures are from the
+stages' logs at the slow corner SS (setup) and at SS and FF (hold) in ``func``.
+
+First pass
+----------
+
+Commit 9027639, RTL of c57083a. The chains were ordered by root gate and then by place. The tree
+put the free-running flops behind up to 19 delay buffers, to meet the gated branches at about
+550 ps, and the stream port registers ended up on three different structures: the deframer's
+behind a leaf gate on the free clock, the IFFT stream's behind the output root gate and a leaf
+gate. Their arrivals differed by some 60 ps, early at SS and late at FF::
+
+    tree slow: setup WNS -220.9 TNS -5115.6, hold WNS -111.4 TNS -23722.8 (ps)
+    [INFO RSZ-0046] Found 10304 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10894 hold buffers.
+    cts slow: setup WNS 2.7 TNS 0.0, hold WNS -64.0 TNS -5452.0 (ps)
+    cts fast: setup WNS 148.8 TNS 0.0, hold WNS -64.4 TNS -9909.0 (ps)
+
+The worst hold paths left were ``s_axis_tdata`` into ``parser.port_data`` (-44 ps at FF), timed
+from the mean arrival of all port registers. Nearly all of the 10,304 hold endpoints were shift
+paths between neighbouring chain flops behind different leaf gates. Global route had no overflow
+(setup -17.3 ps, hold -24.3 ps at SS and -41.6 ps at FF after repair, 798 more hold buffers before
+``RSZ-0060``). The detailed router's first pass left 22,144 violations, mostly ``eolKeepOut``,
+``Recheck`` and ``Short`` on M2 and M3, and the run was stopped there. The flush simulation also
+found every ``scan_out`` driven twice (see below).
+
+Second and third passes
+-----------------------
+
+Fixes, commits acce019 to b722e68:
+
+- The IFFT stream's registers left the output root gate for the free clock, and the deframer's
+  port registers lost their leaf gate (their enable went into the data path).
+- Global placement places every stream port register over its pin in the south band and holds it
+  there (337 registers, four rows).
+- Chains are ordered by root gate, then by leaf gate, then by place, so that consecutive flops
+  share a subtree.
+- The tied buffers that synthesis had put on each ``scan_out`` are removed, and the chain check
+  now demands one driver on each scan output.
+
+The second pass also took the IFFT stream's registers off their leaf gate. Its port registers
+then sat on ten leaf nets within 15.7 ps of each other, but ``m_axis_tready`` reached all 264
+register enables late in the cycle (-98.9 ps placed, -37.4 ps after repair). The third pass kept
+those registers gated::
+
+    place: slow corner setup WNS 7.56 ps, TNS 0.00 ps
+    cts: port branch round 0, 11 port register groups from 582.1 to 604.7 ps at the slow corner
+    [INFO RSZ-0046] Found 4080 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 255 hold buffers.
+    cts slow: setup WNS -98.9 TNS -218.3, hold WNS 16.1 TNS 0.0 (ps)
+    cts fast: setup WNS 82.5 TNS 0.0, hold WNS -5.7 TNS -5.7 (ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Hold buffers at the tree
+     - Setup WNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Port register spread (ps)
+   * - first
+     - 10,894
+     - +2.7
+     - -64.0 / -64.4
+     - about 60, sign changes with the corner
+   * - second
+     - 9,843
+     - -37.4
+     - -80.4 / -87.0
+     - 15.7
+   * - third
+     - 255
+     - -98.9
+     - +16.1 / -5.7
+     - 22.6 before trim, 25.8 after
+
+The trim step of commit b722e68 moved early port register groups behind buffer chains, but one
+BUFx2 in front of a whole leaf net added some 50 ps in place of the 20 ps assumed, and three
+rounds added 38 buffers for a wider spread. Commit 1dac993 replaced it by a report.
+
+The third pass's setup misses are three clock-gate enables that see the clock at the top of
+their branch, about 230 ps before the mean of the port registers from which the input budget
+counts:
+
+- ``m_axis_tready`` to the leaf gate of the output queue's spare entry, under the output root
+  gate: -98.9 ps.
+- ``core_reset_sync.rst`` to the enables of ``output_gate`` (-87.8 ps) and ``join_gate``
+  (-29.4 ps). The reset flop is a free-running register, delayed some 400 ps by the tree.
+
+Fourth pass
+-----------
+
+Fixes, commits 0a83038 and 1dac993 (RTL freeze):
+
+- A third reset flop, ``gates_open``, holds the root gates open from reset assertion until one
+  edge after ``rst`` is released. The clock tree stage moves it beside the nearest root gate and
+  clocks it from that gate's net.
+- The output queue's spare entry joined the stream registers on the free clock, so that
+  ``m_axis_tready`` meets only gates that see the clock with the port registers.
+
+::
+
+    place: slow corner setup WNS 16.54 ps, TNS 0.00 ps
+    cts: core_reset_sync.gates_open_reg clocked beside parse_gate.gate
+    cts: 11 port register groups from 594.9 to 617.0 ps at the slow corner
+    [INFO RSZ-0046] Found 4361 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1046 hold buffers.
+    cts slow: setup WNS -28.3 TNS -96.0, hold WNS 25.7 TNS 0.0 (ps)
+    cts fast: setup WNS 139.9 TNS 0.0, hold WNS -16.2 TNS -44.8 (ps)
+
+The spare entry's and the root gates' misses are gone. What is left after the tree:
+
+- ``core_reset_sync.rst`` to ``parse_gate`` (-28.3 ps), because the parser's own clock request
+  still holds ``rst`` (commit 3a8378b).
+- ``s_axis_tvalid`` to the 73 ungated deframer port registers (-17.3 ps), whose enable now fans
+  out in the data path.
+- Hold from ``s_axis_tdata`` into ``parser.port_data`` at FF (-16.2 ps), counted from the mean
+  arrival at the port registers.
+
+The fourth pass went on to routing, and the third pass's detailed routing was stopped for it.

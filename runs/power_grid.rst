@@ -1,0 +1,71 @@
+Power grid density for static drop
+==================================
+
+The flow's own drop analysis was run on the placed database of the first pass
+(``build/dlp/4_place.odb``, RTL of commit c57083a) at the slow corner, with an input activity of
+0.2 and M8 and M9 given the extraction rules' resistance. Each variant removed the grid with
+``pdngen -ripup``, built it again and ran ``analyze_power_grid -net VDD``. Power in this estimate
+was 110 mW, of which 10 mW are the macros. The sign-off command computes its own drop from the
+bench's full-load activity, so these figures rank grids and do not replace it.
+
+The drop is not at the rails. Along the row through the worst cell it falls smoothly over some
+40 um around the array's centre::
+
+    Worstcase IR drop: 2.04e-02 V
+    Percentage drop  : 3.24 %
+
+Feeding the grid over every M9 strap in place of bump points changed nothing, so the resistance
+lies between M2 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - M5 width and pitch (um)
+     - M6 width and pitch (um)
+     - M7 pitch (um)
+     - Worst drop
+   * - first grid
+     - 0.120 / 2.70
+     - 0.288 / 2.70
+     - 10.8
+     - 3.24%
+   * - denser M7
+     - 0.120 / 2.70
+     - 0.288 / 2.70
+     - 5.4
+     - 2.91%
+   * - wider M5 and M6
+     - 0.216 / 2.70
+     - 0.576 / 2.70
+     - 10.8
+     - 2.33%
+   * - wider, denser M7
+     - 0.216 / 2.70
+     - 0.576 / 2.70
+     - 5.4
+     - 2.20%
+   * - wider still
+     - 0.312 / 2.70
+     - 0.864 / 2.70
+     - 5.4
+     - 2.36%
+   * - wider M5, M6 at 1.35
+     - 0.216 / 2.70
+     - 0.288 / 1.35
+     - 5.4
+     - 2.20%
+   * - M5 and M6 at 1.35 (chosen)
+     - 0.120 / 1.35
+     - 0.288 / 1.35
+     - 5.4
+     - 1.58%
+
+Widening the straps stopped paying at twice the width, while halving the M5 pitch halved the
+drop. Each M5 strap meets every rail through one stack of single cuts from M2 up, so the number of
+stacks sets the drop. The chosen grid (commit ffd251a) puts M5 and M6 at 1.35 um and M7 at 5.4 um.
+It takes 23% of the M5 tracks and half of M6, which carried 4% and 5% of the signal wiring at
+global route in the first pass.
+
+Not checked here: the drop at the bench's activity and on the routed grid, which sign-off
+measures, and the M6-to-M7 and M8-to-M9 via spacing, which the decks judge.
