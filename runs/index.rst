@@ -108,3 +108,13 @@ means the stage did not produce the figure.
      - -
      - 11,585
      - ``first_clock_tree.rst``
+   * - power ratios on the clock tree, estimated parasitics
+     - c57083a and acce019
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_ratios.rst``

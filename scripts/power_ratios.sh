@@ -32,7 +32,7 @@ if ! env DLP_DB="$database" DLP_NETLIST="$netlist" DLP_SIM_NETLIST="$work/netlis
   tail -20 "$work/netlist.log"
   fail "the simulated copy of $netlist cannot be written, see $work/netlist.log"
 fi
-grep "^power_netlist:" "$work/netlist.log"
+grep "^power_netlist:" "$work/netlist.log" || true
 
 # COMPILE
 # The kit's flop and clock gate models are UDP tables, which Verilator does not read, so

@@ -1,0 +1,154 @@
+Idle and partial-load power ratios
+==================================
+
+The specification limits standard-cell power with no traffic to 15% of full load, and with two layers
+on half the PRBs to 50% of full load, on the routed and extracted design. ``make check-power``
+(``scripts/power_ratios.sh``) measures both from the bench's ``full``, ``partial`` and ``idle`` runs.
+
+How the figures are made
+------------------------
+
+- The netlist is simulated in Verilator with the bench, the kit's combinational cell models, the
+  flop models in ``tb/cells`` and the SRAM and clock gate models in ``tb/models``. The clock runs at
+  813.8 ps, and every run must end in ``BENCH PASS``.
+- Each run writes a SAIF file with the toggles of every cell pin, clock pins included, over the whole
+  run. OpenROAD reads it onto the database with the typical libraries (TT, 0.7 V, 25 C) and the
+  extracted parasitics, and ``report_power`` gives the totals.
+- Standard-cell power is the total less the rows of the nine SRAM macros. The ratios divide the
+  ``idle`` and ``partial`` figures by the ``full`` figure.
+- A run whose annotation covers less than 99% of the pins fails the check.
+
+The clock tree's dummy loads drive nothing, and Verilator 5.046 stops with an internal error in
+V3Localize when such a cell is traced, so they are left out of the simulated copy
+(``scripts/power_netlist.tcl``). Their 1,344 pins take the activity that OpenSTA propagates from
+their drivers, which gives them 0.16 mW at full load on the database below.
+
+First figures, before routing
+-----------------------------
+
+No routed database of the current RTL existed yet, so the check was developed on clock-tree
+databases with parasitics estimated from placement (``DLP_SPEF=placement``). These figures are
+estimates and are not the sign-off figures.
+
+Command, from a clean clone of commit e3661b7::
+
+    make check-power DLP_DB=5_cts.odb DLP_NETLIST=5_cts.v DLP_SPEF=placement
+
+``5_cts.v`` is written from the database by ``write_verilog``. The database is the clock tree of the
+RTL at commit c57083a, scanned and clocked with the scripts of commit 9027639::
+
+    power_netlist: 672 cells drive nothing, 672 of them left out of the simulated copy
+    power: bench compiled in 306 s
+    power: three runs simulated in 496 s
+    power full     standard cells 19.0008 mW (internal 11.4263, switching 7.2617, leakage 0.3127), macros 21.3491 mW, 99.47% of pins annotated
+    power partial  standard cells 9.2862 mW (internal 5.8162, switching 3.1464, leakage 0.3236), macros 19.7075 mW, 99.47% of pins annotated
+    power idle     standard cells 1.6293 mW (internal 1.0503, switching 0.1875, leakage 0.3915), macros 1.2155 mW, 99.47% of pins annotated
+    PASS power_idle_ratio: 8.58%
+    PASS power_partial_ratio: 48.87%
+
+The ``idle`` run took 15 s, ``partial`` 191 s and ``full`` 496 s, one core each, and the power step
+about 100 s. The groups of ``report_power`` (W):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``full``
+     - ``partial``
+     - ``idle``
+   * - Sequential
+     - 3.35e-03
+     - 1.26e-03
+     - 6.43e-05
+   * - Combinational
+     - 9.08e-03
+     - 2.97e-03
+     - 1.61e-04
+   * - Clock
+     - 6.57e-03
+     - 5.06e-03
+     - 1.40e-03
+   * - Macro
+     - 2.13e-02
+     - 1.97e-02
+     - 1.22e-03
+
+The clock network is a third of full-load standard-cell power and falls by only a quarter in the
+``partial`` run, because the root gates stay open for the whole read-out and every leaf gate below
+them sees the clock. The datapath falls to a third, so the partial ratio lands within about one
+percentage point of its limit.
+
+In the ``idle`` run, 1.01 mW of the 1.63 mW is spent in the delay buffers that the tree builder put
+into the clock paths (229 BUFx12 cells named ``delaybuf_*``, of which those above the root gates and
+on the free branches keep switching), and 0.34 mW in the other tree buffers. The remaining 0.27 mW
+is mostly leakage. Smaller delay cells there would lower the idle figure directly.
+
+We repeated the run on the clock tree of the RTL at commit acce019, which moves the IFFT stream's
+port registers from the output gate to the free clock, with the scripts of commit b722e68. That tree's
+port-branch buffers share their names with their output nets, which is not legal Verilog, and
+Verilator refused the netlist, so the check failed. The buffers were renamed in a private copy
+of the database and its netlist for this run only. Commit 1dac993 removes those buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``full`` (mW)
+     - ``partial`` (mW)
+     - ``idle`` (mW)
+     - Idle ratio
+     - Partial ratio
+   * - c57083a
+     - 19.001
+     - 9.286
+     - 1.629
+     - 8.58%
+     - 48.87%
+   * - acce019
+     - 19.122
+     - 9.378
+     - 1.800
+     - 9.41%
+     - 49.04%
+
+The IFFT port registers on the free clock add about 0.17 mW in idle, and the partial ratio keeps about
+one percentage point of margin.
+
+Planted fault
+-------------
+
+``tests/faults/root_gates_open.tcl`` ties the enables of the five root clock gates high in a copy of
+the netlist. The bench still passes all three runs on that copy, and the check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Idle ratio
+     - Partial ratio
+     - Idle clock group (mW)
+   * - as built
+     - 8.58%
+     - 48.87%
+     - 1.40
+   * - root gates forced open
+     - 34.82%
+     - 55.86%
+     - 6.60
+
+To repeat it::
+
+    DLP_NETLIST=5_cts.v DLP_FAULT_NETLIST=root_open.v tclsh tests/faults/root_gates_open.tcl
+    make check-power DLP_DB=5_cts.odb DLP_NETLIST=root_open.v DLP_SPEF=placement
+
+What the figures leave out
+--------------------------
+
+- Each ratio is a ratio of averages over whole runs. About 12% of the ``full`` and ``partial`` runs
+  is configuration and C-plane traffic before the first output RE, which pulls both averages towards
+  idle, so the ratios are slightly pessimistic.
+- The simulation has zero delay, so glitches are not counted. They are mostly in the datapath at
+  full load, which again makes the ratios pessimistic.
+- The flop models are two-state and have no timing checks. The SRAM views are typical only, which
+  matters here only through the activity of the read data.
+- No routed or extracted database has been measured yet.
