@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work started, by reading concrete
-cases through it. A second reading of the plan followed and added DR14 to DR19. Every finding below
+cases through it. A second reading of the plan followed and added DR14 to DR19, and a reading of the clocking change
+at RTL freeze added DR20 to DR22. Every finding below
 changed the plan except DR12. The last column names the bench run (``+test=NAME``) or the flow run that
 covers the finding.
 
@@ -128,3 +129,25 @@ covers the finding.
      - serious
      - The configuration is copied per slot parity at the slot's first C-plane message.
      - ``slots``
+   * - DR20
+     - The IFFT stream's registers and the spare entry have no clock gate in the RTL, so 531 flops
+       would run in idle and ``m_axis_tready`` would reach 533 enables.
+     - none
+     - Synthesis infers a leaf gate for each shared enable on the free clock, with ``scan_en`` on its
+       test enable; only the deframer's port registers are kept ungated (``flow/synth.tcl``).
+     - ``make check-gating``, ``5_cts_setup.rpt``
+   * - DR21
+     - ``departed`` and ``spare_valid`` sample ``m_axis_tready`` under the output root gate, and
+       ``core_reset_sync.rst`` drives ``s_axis_tready`` and ``m_axis_tvalid``; none of them is on
+       the port branch, yet all are timed from the port registers' mean arrival.
+     - moderate
+     - Open: move the two flops to the free clock and give the output qualifiers a port copy of
+       ``rst`` in the south band.
+     - sign-off ``clocks`` and ``slack`` (open)
+   * - DR22
+     - ``gates_open``, like the other reset synchronizer flops, has an asynchronous set and no scan
+       twin, so it is on no chain and a stuck-at-0 on it goes undetected in capture.
+     - minor
+     - The six synchronizer flops are the plan's scan exceptions; a tester pattern that pulses
+       ``rst_n`` covers ``rst`` and ``gates_open``.
+     - ``check-floorplan`` (counts them), no pattern yet
