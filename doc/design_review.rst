@@ -148,6 +148,6 @@ covers the finding.
      - ``gates_open``, like the other reset synchronizer flops, has an asynchronous set and no scan
        twin, so it is on no chain and a stuck-at-0 on it goes undetected in capture.
      - minor
-     - The six synchronizer flops are the plan's scan exceptions; a tester pattern that pulses
+     - The five synchronizer flops are the plan's scan exceptions; a tester pattern that pulses
        ``rst_n`` covers ``rst`` and ``gates_open``.
      - ``check-floorplan`` (counts them), no pattern yet

@@ -297,7 +297,7 @@ take this from a reset flop of their own (``gates_open``), released one edge aft
 clocked beside the root gates, which see the clock at the top of the tree, some 300 ps before the
 registers.
 
-Every functional flop is a scan flop on a chain, except the six reset synchronizer flops, which need an
+Every functional flop is a scan flop on a chain, except the five reset synchronizer flops, which need an
 asynchronous set that no ASAP7 scan flop has. Chains 0 to 14 hold ``clk`` flops and chain 15 holds
 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is needed. Clock gates are ICG
 cells with ``scan_en`` on their test enable. Each unit's branch (parser and loader, join, expanders,
