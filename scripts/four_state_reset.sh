@@ -18,11 +18,11 @@ mkdir -p "$work"
 sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
 
 # COMPILE
-# dff.v and empty.v in the same folder are the flow's stand-ins for Verilator, which would define
-# the flops a second time. Icarus ignores the specify blocks of the kit models and warns about
+# dff.v in the same folder is the flow's stand-in for Verilator, which would define the flops a
+# second time. empty.v gives the tap and filler cells of a placed netlist. Icarus ignores the specify blocks of the kit models and warns about
 # some of them, so the log is shown only when the compile fails.
 if ! iverilog -g2012 -o "$work/four_state_reset" -s four_state_reset_tb \
-    tests/four_state_reset_tb.v "$work/netlist.v" "$cells"/asap7sc7p5t_*.v tb/models/fakeram*.sv \
+    tests/four_state_reset_tb.v "$work/netlist.v" "$cells"/asap7sc7p5t_*.v "$cells/empty.v" tb/models/fakeram*.sv \
     > "$work/compile.log" 2>&1; then
   cat "$work/compile.log"
   echo "FAIL four_state_reset: $netlist does not compile"
