@@ -35,7 +35,7 @@ early: place
 # Every check runs even when another fails.
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(DLP_BUILD) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) check-gating || status=1; \

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the statement of work before design work started, by reading concrete
 cases through it. A second reading of the plan followed and added DR14 to DR19, and a reading of the clocking change
-at RTL freeze added DR20 to DR22. Every finding below
+at RTL freeze added DR20 to DR22. DR23 came from the sign-off crossing check. Every finding below
 changed the plan except DR12. The last column names the bench run (``+test=NAME``) or the flow run that
 covers the finding.
 
@@ -151,3 +151,10 @@ covers the finding.
      - The five synchronizer flops are the plan's scan exceptions; a tester pattern that pulses
        ``rst_n`` covers ``rst`` and ``gates_open``.
      - ``check-floorplan`` (counts them), no pattern yet
+   * - DR23
+     - ``gates_open`` is loaded from the core reset synchronizer's first stage, so that stage feeds
+       two flops; if it resolves late, ``rst`` and ``gates_open`` can release in different cycles,
+       and the sign-off crossing check rejects the structure.
+     - moderate
+     - Open: ``gates_open`` gets a two-flop synchronizer of its own from ``rst_n``.
+     - sign-off ``crossings`` (open)

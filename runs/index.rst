@@ -118,3 +118,43 @@ means the stage did not produce the figure.
      - -
      - -
      - ``power_ratios.rst``
+   * - first pass: tree, global route, first routing pass
+     - 9027639 (RTL c57083a)
+     - detailed route, stopped after its first pass
+     - -17.3
+     - -28.2
+     - -41.6
+     - 0
+     - 22,144
+     - 11,688
+     - ``port_branch_and_chains.rst``
+   * - second pass: every port register ungated
+     - acce019 with the IFFT stream ungated
+     - clock tree
+     - -37.4
+     - -56.2
+     - -87.0
+     - -
+     - -
+     - 11,649
+     - ``port_branch_and_chains.rst``
+   * - power grid variants
+     - ffd251a
+     - placement (drop analysis)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_grid.rst``
+   * - third pass: port branch, chains by leaf gate, denser grid
+     - 4a99a73 (RTL acce019)
+     - global route; detailed route stopped
+     - -86.5
+     - -158.5
+     - +9.9
+     - 0
+     - -
+     - 11,447
+     - ``port_branch_and_chains.rst``

@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[4]", "m_axis_tuser[5]"]
+reason = "tuser[5:0] carries the symbolId, which counts 0 to 13, so its two top bits are always zero"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -60,12 +66,12 @@ reason = "in scan shift the reset synchronizers are not on a chain and the reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["config_cdc.request", "config_cdc.acknowledge"]
+from = ["config_cdc.request_reg", "config_cdc.acknowledge_reg"]
 reason = "four-phase handshake levels of the configuration crossing, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["config_cdc.cfg_hold", "config_cdc.count_hold"]
+from = ["config_cdc.cfg_hold[*]_reg", "config_cdc.ring_error_count[*]_reg"]
 reason = "held configuration set and error counters, taken only on the synchronized request or acknowledge edge"
 
 # PORTS BEYOND THE SPECIFICATION'S
