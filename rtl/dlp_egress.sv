@@ -31,7 +31,7 @@ module dlp_egress (
   logic [7:0] outstanding;
   logic       departed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       departed <= 1'b0;
     end else begin
@@ -153,8 +153,8 @@ module dlp_egress (
   end
 
   // OUTPUT QUEUE
-  // The stream registers and the spare entry run on the free clock with the deframer's port
-  // registers. m_axis_tready then meets only gates on that clock, which see it with the port
+  // The stream registers, the spare entry and every flop that samples m_axis_tready run on the
+  // free clock with the deframer's port registers. m_axis_tready then meets only gates on that clock, which see it with the port
   // registers and not at the top of the output branch. Their sources hold while the output gate
   // is off.
 
@@ -213,7 +213,7 @@ module dlp_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       spare_valid <= 1'b0;
     end else begin

@@ -3,24 +3,31 @@ module dlp_reset_sync (
   input  logic clk,
   input  logic rst_n,     // asynchronous, active low
   output logic rst,       // active high, released synchronously
-  output logic gates_open // active high, released one edge after rst
+  output logic gates_open // active high, released with rst through a synchronizer of its own
 );
 
   logic first_stage;
 
   // The root clock gates sit at the top of the tree and see the clock long before the registers.
-  // They are held open by a flop of their own, which the flow clocks beside them.
+  // They are held open by a synchronizer of their own, whose last stage the flow clocks beside
+  // them. It is stored inverted, so that synthesis does not merge it with the first one.
+  logic gates_first_stage_n;
+  logic gates_closed_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b1;
       rst <= 1'b1;
-      gates_open <= 1'b1;
+      gates_first_stage_n <= 1'b0;
+      gates_closed_n <= 1'b0;
     end else begin
       first_stage <= 1'b0;
       rst <= first_stage;
-      gates_open <= first_stage | rst;
+      gates_first_stage_n <= 1'b1;
+      gates_closed_n <= gates_first_stage_n;
     end
   end
+
+  assign gates_open = ~gates_closed_n;
 
 endmodule
