@@ -44,7 +44,7 @@ timing_summary tree
 # The root gates see the clock at the top of the tree, some 300 ps before the registers. The
 # flop that holds them open during reset moves next to the nearest of them and takes its
 # clock from the same net, so that it launches with the gates.
-set gates_flop [$block findInst core_reset_sync.gates_open_reg]
+set gates_flop [$block findInst core_reset_sync.gates_closed_n_reg]
 lassign [$gates_flop getLocation] flop_x flop_y
 set nearest ""
 foreach inst [$block getInsts] {

@@ -29,19 +29,22 @@ proc read_stage {name} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 }
 
-# Stream port registers with the x of their pins. An input's register is found through at most
-# one cell, an output's through inverters and buffers.
+# Stream port registers with the x of their pins. An input's registers are every register that
+# it reaches through at most one cell, an output's the one that drives it through inverters and
+# buffers.
 proc is_register {inst} {
   regexp {^(DFF|SDFH)} [[$inst getMaster] getName]
 }
 
-proc port_register {term} {
+proc port_registers {term} {
   set net [$term getNet]
   if {[$term getIoType] eq "INPUT"} {
+    set found {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[is_register $inst]} {
-        return $inst
+        lappend found $inst
+        continue
       }
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -49,11 +52,11 @@ proc port_register {term} {
       }
       foreach load [[$output getNet] getITerms] {
         if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
-          return [$load getInst]
+          lappend found [$load getInst]
         }
       }
     }
-    return ""
+    return $found
   }
   while {$net ne "NULL"} {
     set driver ""
@@ -62,15 +65,18 @@ proc port_register {term} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [is_register $driver]} {
-      return $driver
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[is_register $driver]} {
+      return [list $driver]
     }
     if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return ""
+      return {}
     }
     set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return {}
 }
 
 proc stream_port_registers {block} {
@@ -80,13 +86,14 @@ proc stream_port_registers {block} {
     if {![regexp {^(s_axis|m_axis)_} [$term getName]]} {
       continue
     }
-    set register [port_register $term]
-    if {$register eq "" || [dict exists $found [$register getName]]} {
-      continue
-    }
-    dict set found [$register getName] 1
     set box [[lindex [$term getBPins] 0] getBBox]
-    lappend targets [list $register [expr {([$box xMin] + [$box xMax]) / 2}]]
+    foreach register [port_registers $term] {
+      if {[dict exists $found [$register getName]]} {
+        continue
+      }
+      dict set found [$register getName] 1
+      lappend targets [list $register [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
   }
   return $targets
 }

@@ -168,7 +168,8 @@ foreach {edge y} [list south [$die yMin] north [$die yMax]] {
 
 # SCAN
 # Every flop is an SDFH with its test enable on scan_en. The only others allowed are the
-# asynchronous-set flops of the reset synchronizers, which have no scan twin in the kit.
+# asynchronous-set and -reset flops of the reset synchronizers, which have no scan twin in the
+# kit.
 set scan_flops 0
 set loose {}
 set synchronizer_flops 0
@@ -184,8 +185,14 @@ foreach inst [$block getInsts] {
       continue
     }
   } elseif {[string match DFFASRHQN* $master]} {
-    set set_net [[$inst findITerm SETN] getNet]
-    if {$set_net ne "NULL" && [source_port $set_net] in {rst_n ring_rst_n}} {
+    set found 0
+    foreach pin {SETN RESETN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [source_port $net] in {rst_n ring_rst_n}} {
+        set found 1
+      }
+    }
+    if {$found} {
       incr synchronizer_flops
       continue
     }
