@@ -141,14 +141,14 @@ covers the finding.
        ``core_reset_sync.rst`` drives ``s_axis_tready`` and ``m_axis_tvalid``; none of them is on
        the port branch, yet all are timed from the port registers' mean arrival.
      - moderate
-     - Open: move the two flops to the free clock and give the output qualifiers a port copy of
-       ``rst`` in the south band.
+     - The two flops moved to the free clock (commit 445614c). The output qualifiers still take
+       ``rst``; a port copy of it in the south band is open.
      - sign-off ``clocks`` and ``slack`` (open)
    * - DR22
      - ``gates_open``, like the other reset synchronizer flops, has an asynchronous set and no scan
        twin, so it is on no chain and a stuck-at-0 on it goes undetected in capture.
      - minor
-     - The five synchronizer flops are the plan's scan exceptions; a tester pattern that pulses
+     - The six synchronizer flops are the plan's scan exceptions; a tester pattern that pulses
        ``rst_n`` covers ``rst`` and ``gates_open``.
      - ``check-floorplan`` (counts them), no pattern yet
    * - DR23
@@ -156,5 +156,5 @@ covers the finding.
        two flops; if it resolves late, ``rst`` and ``gates_open`` can release in different cycles,
        and the sign-off crossing check rejects the structure.
      - moderate
-     - Open: ``gates_open`` gets a two-flop synchronizer of its own from ``rst_n``.
-     - sign-off ``crossings`` (open)
+     - ``gates_open`` has a two-flop synchronizer of its own from ``rst_n`` (commit 445614c).
+     - sign-off ``crossings`` on the clock-tree netlist

@@ -293,11 +293,11 @@ are low.
 
 Every clock gate forces its enable on while its domain's synchronized reset is asserted, so that a
 synchronous reset reaches every flop even when the gate's enable would otherwise be off. The root gates
-take this from a reset flop of their own (``gates_open``), released one edge after ``rst``. It is
-clocked beside the root gates, which see the clock at the top of the tree, some 300 ps before the
-registers.
+take this from a two-flop reset synchronizer of their own (``gates_open``), released with ``rst``. Its
+last stage is clocked beside the root gates, which see the clock at the top of the tree, some 300 ps
+before the registers.
 
-Every functional flop is a scan flop on a chain, except the five reset synchronizer flops, which need an
+Every functional flop is a scan flop on a chain, except the six reset synchronizer flops, which need an
 asynchronous set that no ASAP7 scan flop has. Chains 0 to 14 hold ``clk`` flops and chain 15 holds
 the ``ring_clk`` flops, so no chain mixes clocks and no lockup latch is needed. Clock gates are ICG
 cells with ``scan_en`` on their test enable. Each unit's branch (parser and loader, join, expanders,
@@ -306,7 +306,8 @@ flops sit behind clock gates.
 
 In the clock tree, SRAM clock pins get their own early branch so that hold at the SRAM inputs is met by
 the tree, and the port registers of both streams sit on one balanced branch along the south edge. All
-stream port registers, and the output queue's spare entry, run on the free clock. The deframer's port
+stream port registers, the output queue's spare entry and every flop that samples ``m_axis_tready`` run
+on the free clock. The deframer's port
 registers have no leaf gate, and the IFFT stream's registers and the spare entry keep theirs, because
 ``m_axis_tready`` would otherwise reach all 264 register enables late in the cycle. Placement puts
 every port register over its pin, so that the tree's leaf nets there arrive within about 25 ps of each
@@ -318,11 +319,11 @@ Floorplan
 We estimate about 11,900 um2 of macros and 10,000 to 12,000 um2 of standard cells, so 53% utilization
 gave a first core of about 42,000 um2, roughly 232 by 184 um (aspect ratio 1.26).
 
-The RTL is frozen at commit 0a83038. The outline was fixed one RTL commit earlier (acce019), whose
+The RTL is frozen at commit 445614c. The outline was fixed two RTL commits earlier (acce019), whose
 synthesized netlist held 9,936 um2 of standard cells, with every flop counted at the area of its scan
 twin, beside 11,900 um2 of macros (``flow/floorplan.tcl``, logged in ``2_floorplan.log``). At 53%
 utilization and a target aspect ratio of 1.25, which becomes 1.244 once the height is rounded to whole
-row pairs, this gives the outline below. The frozen netlist measures 9,890 um2 of cells, 52.88% of this
+row pairs, this gives the outline below. The frozen netlist measures 9,859 um2 of cells, 52.81% of this
 core.
 
 .. list-table::
