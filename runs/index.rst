@@ -158,3 +158,23 @@ means the stage did not produce the figure.
      - -
      - 11,447
      - ``port_branch_and_chains.rst``
+   * - fourth pass: root gates' reset flop, spare entry on the free clock
+     - 1dac993 (RTL 0a83038)
+     - detailed route, stopped in its second pass
+     - -4.9
+     - -4.9
+     - +10.2
+     - 0
+     - 26,268 after the first pass
+     - 11,307
+     - ``port_branch_and_chains.rst``
+   * - fifth pass: synchronizer of its own for the root gates
+     - 2d63255 (RTL 445614c)
+     - clock tree
+     - +6.8
+     - 0
+     - -87.9
+     - -
+     - -
+     - 11,252
+     - ``port_branch_and_chains.rst``

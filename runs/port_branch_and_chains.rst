@@ -121,4 +121,48 @@ The spare entry's and the root gates' misses are gone. What is left after the tr
 - Hold from ``s_axis_tdata`` into ``parser.port_data`` at FF (-16.2 ps), counted from the mean
   arrival at the port registers.
 
-The fourth pass went on to routing, and the third pass's detailed routing was stopped for it.
+The fourth pass went on to routing, and the third pass's detailed routing was stopped for it::
+
+    route: global route without overflow
+    global_route slow: setup WNS -54.3 TNS -7221.8, hold WNS 8.1 TNS 0.0 (ps)
+    global_route fast: setup WNS 135.1 TNS 0.0, hold WNS -21.0 TNS -50.4 (ps)
+    [INFO RSZ-0032] Inserted 36 hold buffers.
+    repaired slow: setup WNS -4.9 TNS -4.9, hold WNS 12.7 TNS 0.0 (ps)
+    repaired fast: setup WNS 136.2 TNS 0.0, hold WNS 10.2 TNS 0.0 (ps)
+    [INFO DRT-0199]   Number of violations = 26268.
+
+Global route used 36% of the derated M2, 35% of M3, 21% of M4 and under 12% above. The detailed
+router's first pass took 48 minutes on eight threads and left 26,268 violations, nearly all on M2
+to M4 (``Recheck``, ``eolKeepOut``, ``Short`` and ``Metal Spacing``). Its second pass was down to
+19,903 at half way when the run was stopped, 1 h 40 min in, because it could not end in this
+session's time. No routed database exists yet.
+
+Sign-off, run on the fourth pass's clock-tree database (``--only`` with ``-D stage=5_cts``, so
+without extracted parasitics), found:
+
+- ``crossings``: ``gates_open`` loaded from the core synchronizer's first stage, which must feed
+  its second stage alone, and the crossing entries named by signal rather than register.
+- ``rtl``: 101 of 13,840 registers' next states differ from the RTL, all in the parser's beam and
+  section row tables, whose search-hit registers synthesis merged. ``equiv`` and ``gatesim``
+  passed on the same netlist.
+- ``structure``: the two constant ``tuser`` bits, now listed with their reason.
+
+Fifth pass
+----------
+
+Fixes, commits 445614c and 2d63255: ``gates_open`` got a two-flop synchronizer of its own, stored
+inverted so that synthesis keeps it apart from the first, and ``departed`` and ``spare_valid``,
+which sample ``m_axis_tready``, moved to the free clock. ``crossings`` and ``structure`` then pass
+on the clock-tree netlist::
+
+    place: slow corner setup WNS 4.02 ps, TNS 0.00 ps
+    cts: core_reset_sync.gates_closed_n_reg clocked beside expand_gate.gate
+    cts: 11 port register groups from 598.9 to 621.5 ps at the slow corner
+    [INFO RSZ-0032] Inserted 590 hold buffers.
+    cts slow: setup WNS 6.8 TNS 0.0, hold WNS -81.5 TNS -81.5 (ps)
+    cts fast: setup WNS 143.5 TNS 0.0, hold WNS -87.9 TNS -329.4 (ps)
+
+Setup is met after the tree. The hold miss is ``m_axis_tready`` into ``departed``, which is not
+placed in the south band and sees the clock some 90 ps after the port registers' mean; the
+placement of port registers reaches only registers one cell from their pin, and ``departed`` is
+two cells away behind the input's synthesis buffer.
