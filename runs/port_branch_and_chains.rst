@@ -143,9 +143,11 @@ without extracted parasitics), found:
 - ``crossings``: ``gates_open`` loaded from the core synchronizer's first stage, which must feed
   its second stage alone, and the crossing entries named by signal rather than register.
 - ``rtl``: 101 of 13,840 registers' next states differ from the RTL, all in the parser's beam and
-  section row tables. Eight RTL registers are unmatched, and 93 netlist registers have no partner,
-  with names such as ``row_beam[0][15]`` that the RTL's 15-bit rows do not have. ``equiv`` and
-  ``gatesim`` passed on the same netlist. The cause is not yet found.
+  section row tables. Eight RTL registers are unmatched, and 93 netlist registers have no partner.
+  The netlist names the 64 rows of ``row_beam`` (15 bits each) as one flat vector,
+  ``row_beam[0][0]`` to ``row_beam[0][959]``, so that rows 1 and up find no register of their name.
+  ``equiv`` and ``gatesim`` passed on the same netlist. The register names that synthesis gives
+  these tables are the next thing to change.
 - ``structure``: the two constant ``tuser`` bits, now listed with their reason.
 
 Fifth pass

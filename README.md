@@ -64,8 +64,9 @@ Open, each with its figure in `signoff/pending`:
   and left 26,268 violations on M2 to M4; the run was stopped in its second pass. So there is no
   routed database, GDS, extracted timing or whole sign-off run yet, and `make views` has not run.
 - Hold from `m_axis_tready` into `departed` after the tree, and the `rtl` check's 101 registers in
-  the parser's row tables whose next states differ from the RTL, together with netlist register
-  names such as `row_beam[0][15]` that have no partner; the cause is not yet found.
+  the parser's row tables whose next states differ from the RTL. Synthesis names the 64 rows of
+  `row_beam` as one flat vector, `row_beam[0][0]` to `row_beam[0][959]`, so rows 1 and up find no
+  register of their name.
 - The output qualifiers of `s_axis_tready` and `m_axis_tvalid` still take the core reset flop,
   which is not on the port branch (design review DR21).
 - The power ratios and IR drop on the routed, extracted design; the partial-load ratio is within
