@@ -169,3 +169,14 @@ Setup is met after the tree. The hold miss is ``m_axis_tready`` into ``departed`
 placed in the south band and sees the clock some 90 ps after the port registers' mean; the
 placement of port registers reaches only registers one cell from their pin, and ``departed`` is
 two cells away behind the input's synthesis buffer.
+
+The fifth pass's route stage stopped after global route, on the script's own check::
+
+    violation type: Horizontal congestion
+        srcs: net:delaynet_72_clk
+        comment: capacity:3 usage:200 overflow:197
+        bbox = (70.6800, 102.6000) - (71.2500, 103.1700) on Layer -
+    route: global route left 1 overflow markers
+
+The layer table of the same run shows no overflow on M2 to M7, and the marker names a clock
+delay net in a single tile with no layer. It has not been looked into yet.
