@@ -54,7 +54,7 @@ Closed: the specification, reference model and generated cases; the full-size RT
 445614c; the self-checking bench with eleven runs, all passing bit for bit; mutants and coverage
 above their bars and in CI; the constraints of both modes; synthesis, floorplan, power grid,
 placement with the stream port registers over their pins, scan stitching and the clock tree, and
-global route without overflow; the project's own checks of floorplan and pins, SLVT share, gating
+global route without overflow at commit 1dac993; the project's own checks of floorplan and pins, SLVT share, gating
 share, four-state reset, scan flush and power ratios, each seen to fail on a planted fault under
 `tests/faults/`.
 
@@ -63,6 +63,8 @@ Open, each with its figure in `signoff/pending`:
 - Detailed routing. The router's first pass on the 75,000 cells took 48 minutes on eight threads
   and left 26,268 violations on M2 to M4; the run was stopped in its second pass. So there is no
   routed database, GDS, extracted timing or whole sign-off run yet, and `make views` has not run.
+- The fifth pass's global route stopped on one congestion marker on a clock delay net, in one
+  tile and on no layer, while the layer table showed no overflow.
 - Hold from `m_axis_tready` into `departed` after the tree, and the `rtl` check's 101 registers in
   the parser's row tables whose next states differ from the RTL. Synthesis names the 64 rows of
   `row_beam` as one flat vector, `row_beam[0][0]` to `row_beam[0][959]`, so rows 1 and up find no
