@@ -18,7 +18,7 @@ module dlp_beam_rows (
   localparam int NUM_KEYS = 2 * NUM_ROWS;
 
   logic [NUM_KEYS-1:0]  row_valid;
-  logic [14:0]          row_beam [NUM_KEYS];
+  logic [NUM_KEYS-1:0][14:0] row_beam;
   logic [NUM_ROWS-1:0]  row_match;
   logic [NUM_ROWS-1:0]  row_select;
   logic [NUM_ROWS-1:0]  hit;

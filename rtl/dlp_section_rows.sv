@@ -21,9 +21,9 @@ module dlp_section_rows (
   localparam int NUM_KEYS = 2 * NUM_ROWS;
 
   logic [NUM_KEYS-1:0]       row_valid;
-  logic [1:0]                row_layer [NUM_KEYS];
-  logic [11:0]               row_section [NUM_KEYS];
-  logic [1:0]                row_width [NUM_KEYS];
+  logic [NUM_KEYS-1:0][1:0]  row_layer;
+  logic [NUM_KEYS-1:0][11:0] row_section;
+  logic [NUM_KEYS-1:0][1:0]  row_width;
   logic [NUM_ROWS-1:0]       row_match;
   logic [NUM_ROWS-1:0]       row_select;
   logic [NUM_ROWS-1:0]       hit;
