@@ -319,11 +319,11 @@ Floorplan
 We estimate about 11,900 um2 of macros and 10,000 to 12,000 um2 of standard cells, so 53% utilization
 gave a first core of about 42,000 um2, roughly 232 by 184 um (aspect ratio 1.26).
 
-The RTL is frozen at commit 445614c. The outline was fixed two RTL commits earlier (acce019), whose
+The RTL is frozen at commit 91269bc. The outline was fixed three RTL commits earlier (acce019), whose
 synthesized netlist held 9,936 um2 of standard cells, with every flop counted at the area of its scan
 twin, beside 11,900 um2 of macros (``flow/floorplan.tcl``, logged in ``2_floorplan.log``). At 53%
 utilization and a target aspect ratio of 1.25, which becomes 1.244 once the height is rounded to whole
-row pairs, this gives the outline below. The frozen netlist measures 9,859 um2 of cells, 52.81% of this
+row pairs, this gives the outline below. The frozen netlist measures 9,883 um2 of cells, 52.87% of this
 core.
 
 .. list-table::

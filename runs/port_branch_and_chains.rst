@@ -146,8 +146,9 @@ without extracted parasitics), found:
   section row tables. Eight RTL registers are unmatched, and 93 netlist registers have no partner.
   The netlist names the 64 rows of ``row_beam`` (15 bits each) as one flat vector,
   ``row_beam[0][0]`` to ``row_beam[0][959]``, so that rows 1 and up find no register of their name.
-  ``equiv`` and ``gatesim`` passed on the same netlist. The register names that synthesis gives
-  these tables are the next thing to change.
+  ``equiv`` and ``gatesim`` passed on the same netlist. The same check failed alike on the
+  synthesized netlist of 2d63255 and passed on that of commit 91269bc, where the four row tables
+  are packed arrays.
 - ``structure``: the two constant ``tuser`` bits, now listed with their reason.
 
 Fifth pass

@@ -21,7 +21,9 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 
 The design is not signed off. No routed database exists yet: the detailed router did not finish
 within the run (see below), so the full sign-off run, the IR drop, DRC and LVS have not been run.
-The RTL is frozen at commit 445614c, and the outline at 226.422 by 181.980 um.
+The RTL is frozen at commit 91269bc, and the outline at 226.422 by 181.980 um. The layouts named
+below are of earlier RTL commits; the last one (445614c) differs from the frozen RTL only in the
+register names of the parser's row tables.
 
 Figures come from the commit and run named in the last column (records in `runs/`). Timing is in
 `func` at SS 0.63 V 100 C (setup) and at SS and FF (hold), with parasitics estimated by the flow, so
@@ -36,7 +38,7 @@ it is not sign-off timing.
 | Hold, `shift` | >= 0 | repaired with the scan enable free, not reported by mode | |
 | Port register skew | within 30 ps of their mean (ASAP7) | leaf nets of the stream port registers within 22.6 ps of each other at SS (2d63255) | `runs/port_branch_and_chains.rst` |
 | Cells | about 50,000 (ceiling 100,000) | 60,508 at synthesis (1dac993), `NUM_MAC` = 4 | `signoff --only size` |
-| Utilization | 53% | 52.81% of the fixed core from the synthesized area (2d63255) | `make check-floorplan` |
+| Utilization | 53% | 52.87% of the fixed core from the synthesized area (91269bc) | `flow/floorplan.tcl` |
 | Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | `make check-floorplan` |
 | SLVT share | at most 28% of cells | 11.4% after the tree (1dac993) | `make check-slvt` |
 | Flops behind clock gates | at least 85% | 99.25% after the tree (1dac993) | `make check-gating` |
@@ -46,12 +48,12 @@ it is not sign-off timing.
 | Idle and partial-load power | 15% and 50% of full load | 8.6% to 9.4% and 48.9% to 49.0% on clock-tree databases with estimated parasitics | `runs/power_ratios.rst` |
 | Scan flush through every chain | all 16 chains | passes on the clock-tree netlist of 1dac993 | `make check-scan-flush` |
 | Control outputs known after reset | none unknown | passes on the synthesized netlist | `make check-four-state` |
-| Sign-off | SIGNOFF PASS | not run in full; `crossings`, `structure`, `equiv`, `gatesim`, `size` and `macros` pass on clock-tree netlists | `signoff/pending` |
+| Sign-off | SIGNOFF PASS | not run in full; `crossings`, `structure`, `equiv`, `gatesim`, `size` and `macros` pass on clock-tree netlists, and `rtl` on the synthesized netlist of 91269bc | `signoff/pending` |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and generated cases; the full-size RTL, frozen at
-445614c; the self-checking bench with eleven runs, all passing bit for bit; mutants and coverage
+91269bc; the self-checking bench with eleven runs, all passing bit for bit; mutants and coverage
 above their bars and in CI; the constraints of both modes; synthesis, floorplan, power grid,
 placement with the stream port registers over their pins, scan stitching and the clock tree, and
 global route without overflow at commit 1dac993; the project's own checks of floorplan and pins, SLVT share, gating
@@ -65,10 +67,7 @@ Open, each with its figure in `signoff/pending`:
   routed database, GDS, extracted timing or whole sign-off run yet, and `make views` has not run.
 - The fifth pass's global route stopped on one congestion marker on a clock delay net, in one
   tile and on no layer, while the layer table showed no overflow.
-- Hold from `m_axis_tready` into `departed` after the tree, and the `rtl` check's 101 registers in
-  the parser's row tables whose next states differ from the RTL. Synthesis names the 64 rows of
-  `row_beam` as one flat vector, `row_beam[0][0]` to `row_beam[0][959]`, so rows 1 and up find no
-  register of their name.
+- Hold from `m_axis_tready` into `departed` after the tree.
 - The output qualifiers of `s_axis_tready` and `m_axis_tvalid` still take the core reset flop,
   which is not on the port branch (design review DR21).
 - The power ratios and IR drop on the routed, extracted design; the partial-load ratio is within
