@@ -19,8 +19,8 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 
 ## Targets and results
 
-The design is not signed off. No routed database exists yet: the detailed router did not finish
-within the run (see below), so the full sign-off run, the IR drop, DRC and LVS have not been run.
+The design is not signed off. No routed database exists yet: every detailed route so far was stopped before it finished (see
+below), so the full sign-off run, the IR drop, DRC and LVS have not been run.
 The RTL is frozen at commit 91269bc, and the outline at 226.422 by 181.980 um. The layouts named
 below are of earlier RTL commits; the last one (445614c) differs from the frozen RTL only in the
 register names of the parser's row tables.
@@ -31,7 +31,7 @@ it is not sign-off timing.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Throughput | at most 16 cycles per RE | 16.000 | bench `full`, `.ci/run` at 2d63255 |
+| Throughput | at most 16 cycles per RE | 16.000 | bench `full`, `.ci/run` at bb1dd4a |
 | First result after join-buffer read | at most 15 cycles | 14 by design, RTL assertion holds in all bench runs | bench |
 | Core clock, setup | 813.8 ps, WNS >= 0 | +6.8 ps after the tree (2d63255); -4.9 ps on one endpoint after global route and repair (1dac993) | `runs/port_branch_and_chains.rst` |
 | Hold, `func`, SS and FF | >= 0 | -81.5 ps at SS and -87.9 ps at FF after the tree (2d63255), on `m_axis_tready` into one register; +12.7 and +10.2 ps after global route (1dac993) | `runs/port_branch_and_chains.rst` |
@@ -42,8 +42,8 @@ it is not sign-off timing.
 | Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | `make check-floorplan` |
 | SLVT share | at most 28% of cells | 11.4% after the tree (1dac993) | `make check-slvt` |
 | Flops behind clock gates | at least 85% | 99.25% after the tree (1dac993) | `make check-gating` |
-| Mutants caught | 85% overall, 70% in control | 28 of 30, 17 of 20 | `.ci/run` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches | `.ci/run` |
+| Mutants caught | 85% overall, 70% in control | 26 of 30, 17 of 20 at bb1dd4a (28 of 30 before the freeze's last RTL changes moved the draw) | `.ci/run` |
+| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches at bb1dd4a | `.ci/run` |
 | Static IR drop | 2% per rail | not measured by sign-off; the flow's own estimate at placement read 1.58% at an input activity of 0.2 | `runs/power_grid.rst` |
 | Idle and partial-load power | 15% and 50% of full load | 8.6% to 9.4% and 48.9% to 49.0% on clock-tree databases with estimated parasitics | `runs/power_ratios.rst` |
 | Scan flush through every chain | all 16 chains | passes on the clock-tree netlist of 1dac993 | `make check-scan-flush` |
@@ -56,8 +56,8 @@ Closed: the specification, reference model and generated cases; the full-size RT
 91269bc; the self-checking bench with eleven runs, all passing bit for bit; mutants and coverage
 above their bars and in CI; the constraints of both modes; synthesis, floorplan, power grid,
 placement with the stream port registers over their pins, scan stitching and the clock tree, and
-global route without overflow at commit 1dac993; the project's own checks of floorplan and pins, SLVT share, gating
-share, four-state reset, scan flush and power ratios, each seen to fail on a planted fault under
+global route without overflow at commit 1dac993; the project's own checks of floorplan and pins,
+SLVT share, gating share, four-state reset, scan flush and power ratios, each seen to fail on a planted fault under
 `tests/faults/`.
 
 Open, each with its figure in `signoff/pending`:
@@ -72,6 +72,9 @@ Open, each with its figure in `signoff/pending`:
   which is not on the port branch (design review DR21).
 - The power ratios and IR drop on the routed, extracted design; the partial-load ratio is within
   about one point of its limit.
+- Mutant survivors that need better tests: `gates_closed_n` stuck at 0, which only keeps the root
+  gates open in idle, so that only a check of the gated clocks can catch it; a stuck bit of
+  `row_beam`; and five older ones in the join writer and reader.
 
 ## Running it
 
