@@ -11,94 +11,6 @@ file mkdir $report
 
 proc microns {value} { expr {double($value) / $::dbu} }
 
-# The platform estimates clock wires at 51 ohm/um, a lower layer than the tree uses.
-set_wire_rc -clock -layer M5
-
-# SRAM CLOCK PINS
-# The tree builder would put the nine macros on a tree of their own, clocked well before
-# the registers. Their pins leave the clock nets here and join the tree again below.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks [list $inst [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-
-# TREE
-# SLVT buffers and clusters of up to 30 sinks within 60 um keep the insertion delay short,
-# because the root gates see their enables against the clock before the gate.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL
-detailed_placement
-
-set ::clock_tree_built 1
-read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
-estimate_parasitics -placement
-timing_summary tree
-
-# ROOT GATE ENABLE
-# The root gates see the clock at the top of the tree, some 300 ps before the registers. The
-# flop that holds them open during reset moves next to the nearest of them and takes its
-# clock from the same net, so that it launches with the gates.
-set gates_flop [$block findInst core_reset_sync.gates_closed_n_reg]
-lassign [$gates_flop getLocation] flop_x flop_y
-set nearest ""
-foreach inst [$block getInsts] {
-  if {![string match *_gate.gate [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] gate_x gate_y
-  set distance [expr {abs($gate_x - $flop_x) + abs($gate_y - $flop_y)}]
-  if {$nearest eq "" || $distance < $nearest_distance} {
-    set nearest $inst
-    set nearest_distance $distance
-  }
-}
-set gates_clock [$gates_flop findITerm CLK]
-$gates_clock disconnect
-$gates_clock connect [[$nearest findITerm CLK] getNet]
-$gates_flop setLocation {*}[$nearest getLocation]
-puts "cts: [$gates_flop getName] clocked beside [$nearest getName]"
-
-# PORT BRANCH
-# The stream ports are timed from the mean clock arrival at their registers, and every port
-# register must see the clock within 30 ps of that mean. The spread of the leaf nets that
-# clock them is reported here.
-set port_groups [dict create]
-foreach target [stream_port_registers $block] {
-  set register [lindex $target 0]
-  dict lappend port_groups [[[$register findITerm CLK] getNet] getName] $register
-}
-set group_arrivals {}
-dict for {net registers} $port_groups {
-  set total 0.0
-  foreach register $registers {
-    set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
-  }
-  lappend group_arrivals [expr {$total / [llength $registers]}]
-}
-set group_arrivals [lsort -real $group_arrivals]
-puts [format "cts: %d port register groups from %.1f to %.1f ps at the slow corner" \
-  [llength $group_arrivals] [lindex $group_arrivals 0] [lindex $group_arrivals end]]
-
-# SRAM BRANCHES
-# Each macro stays below the root gate of its unit and takes its clock from a buffer of its
-# own, hung on the tree net that makes it arrive about 50 ps before the mean of that unit's
-# registers. The early clock meets the macro's 55 ps hold with little delay logic, at a
-# small cost to the setup of its inputs. The choice is measured and made again, with the
-# error taken into the next estimate, until every macro lands within 15 ps.
-set sram_lead 50.0
-set tolerance 15.0
-set distance_cost 0.3
-
-proc arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
-}
-
 # Tree nets under a root with no gate between, where a macro may hang without changing its
 # enable, and every register clock pin under the root, gated or not.
 proc subtree {root} {
@@ -140,6 +52,312 @@ proc driver_pin {net} {
   }
   return NULL
 }
+
+# The net above a chain of buffers: a root gate's output or the clock port's net.
+proc buffered_source {net} {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  buffered_source [[[$driver getInst] findITerm A] getNet]
+}
+
+# The platform estimates clock wires at 51 ohm/um, a lower layer than the tree uses.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the nine macros on a tree of their own, clocked well before
+# the registers. Their pins leave the clock nets here and join the tree again below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK GATES
+# Synthesis and the RTL's root gates give RVT clock gates, which slow down far more from the
+# fast to the slow corner than the SLVT tree buffers: after the fifth pass's tree the free
+# port branch, balanced at SS with SLVT delay buffers, reached its registers 132 ps after the
+# mean arrival at FF (m_axis_tready into departed, hold -87.9 ps), where sign-off allows 5% of
+# the period. Every clock gate takes its SLVT twin before the tree is built, so that gated and
+# free branches scale alike between corners.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates swapped to ICGx1_ASAP7_75t_SL"
+
+# TREE
+# SLVT buffers and clusters of up to 30 sinks within 60 um keep the insertion delay short,
+# because the root gates see their enables against the clock before the gate.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
+estimate_parasitics -placement
+timing_summary tree
+
+# ROOT GATE ENABLE
+# The root gates see the clock at the top of the tree, some 300 ps before the registers. The
+# flop that holds them open during reset moves next to the nearest of them and takes its
+# clock from the same net, so that it launches with the gates.
+set gates_flop [$block findInst core_reset_sync.gates_closed_n_reg]
+lassign [$gates_flop getLocation] flop_x flop_y
+set nearest ""
+foreach inst [$block getInsts] {
+  if {![string match *_gate.gate [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs($gate_x - $flop_x) + abs($gate_y - $flop_y)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $inst
+    set nearest_distance $distance
+  }
+}
+set gates_clock [$gates_flop findITerm CLK]
+$gates_clock disconnect
+$gates_clock connect [[$nearest findITerm CLK] getNet]
+$gates_flop setLocation {*}[$nearest getLocation]
+puts "cts: [$gates_flop getName] clocked beside [$nearest getName]"
+
+# PORT BRANCH
+# The stream ports are timed from the mean clock arrival at all registers, and sign-off holds
+# every register on a port path within the larger of 5% of the period and 30 ps of that mean,
+# at each corner. The tree builder balances them coarsely: after the fifth pass's tree the
+# egress registers stood 42 to 50 ps late and departed 130 ps late at FF. Each clock cell that
+# serves port registers only is therefore hung again, at its topmost such cell, on the free
+# tree net under the same root that brings its registers nearest the mean at both corners.
+# The choice is measured and made again from the new net.
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set port_regs [port_path_registers]
+set port_set [dict create]
+foreach register $port_regs {
+  dict set port_set $register 1
+}
+
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  $inst findITerm [expr {[regexp {^(ICG|SDF|DFF)} $master] ? "CLK" : "A"}]
+}
+proc clock_output {inst} {
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+proc clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match ICG* $master]}
+}
+
+# Clock cells whose every load is a port register or such a cell.
+set dedicated [dict create]
+for {set pass 0} {$pass < 40} {incr pass} {
+  set changed 0
+  set cells [dict create]
+  foreach register $port_regs {
+    set driver [driver_pin [[[$block findInst $register] findITerm CLK] getNet]]
+    if {$driver ne "NULL"} {
+      dict set cells [[$driver getInst] getName] 1
+    }
+  }
+  foreach name [dict keys $dedicated] {
+    set net [[clock_input [$block findInst $name]] getNet]
+    set driver [driver_pin $net]
+    if {$driver ne "NULL"} {
+      dict set cells [[$driver getInst] getName] 1
+    }
+  }
+  foreach name [dict keys $cells] {
+    if {[dict exists $dedicated $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {![clock_cell $inst]} {
+      continue
+    }
+    set only 1
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getName]
+      if {![dict exists $port_set $load] && ![dict exists $dedicated $load]} {
+        set only 0
+        break
+      }
+    }
+    if {$only} {
+      dict set dedicated $name 1
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+# The topmost dedicated cells, each with its port registers and its candidate nets.
+set movers [dict create]
+foreach register $port_regs {
+  set net [[[$block findInst $register] findITerm CLK] getNet]
+  set top ""
+  while {1} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL" || ![dict exists $dedicated [[$driver getInst] getName]]} {
+      break
+    }
+    set top [$driver getInst]
+    set net [[clock_input $top] getNet]
+  }
+  # A register without a clock cell of its own moves by itself.
+  if {$top eq ""} {
+    set top [$block findInst $register]
+  }
+  dict lappend movers [$top getName] $register
+}
+
+# Candidates of each top cell: the nets on its own path up to the root, within reach of the
+# cell, each with its driver pin and distance. Moving up the path takes out the delay of the
+# cells passed, for these registers only.
+set port_reach 100.0
+set port_distance_cost 0.3
+set port_moves {}
+dict for {name registers} $movers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] mx my
+  set candidates {}
+  set net [[clock_input $inst] getNet]
+  while {1} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [microns [expr {abs($x - $mx) + abs($y - $my)}]]
+    if {$distance <= $port_reach && [clock_cell [$driver getInst]]} {
+      lappend candidates [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $distance]
+    }
+    set upper [$driver getInst]
+    if {![clock_cell $upper] || [string match ICG* [[$upper getMaster] getName]]} {
+      break
+    }
+    set net [[clock_input $upper] getNet]
+  }
+  lappend port_moves [dict create inst $inst registers $registers candidates $candidates]
+}
+puts "cts: [llength $port_regs] registers on port paths, [dict size $movers] clock cells to hang"
+
+# Mean arrival at a list of register clock pins, per corner.
+proc group_arrivals {registers} {
+  set total {slow 0.0 fast 0.0}
+  foreach register $registers {
+    set arrivals [pin_arrivals $register/CLK]
+    foreach corner {slow fast} {
+      dict set total $corner [expr {[dict get $total $corner] + [dict get $arrivals $corner]}]
+    }
+  }
+  dict map {corner value} $total { expr {$value / [llength $registers]} }
+}
+
+# The worst distance of a group from the mean over both corners.
+proc group_error {registers means} {
+  set reached [group_arrivals $registers]
+  set error 0.0
+  foreach corner {slow fast} {
+    set error [expr {max($error, abs([dict get $reached $corner] - [dict get $means $corner]))}]
+  }
+  return $error
+}
+
+# Two rounds: every move is chosen from the arrivals as they stand, all are made, and each
+# stands only if its registers came nearer the mean as measured.
+port_arrival_report $port_regs
+for {set round 0} {$round < 2} {incr round} {
+  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  set chosen {}
+  foreach move $port_moves {
+    set inst [dict get $move inst]
+    set input [clock_input $inst]
+    set registers [dict get $move registers]
+    set reached [group_arrivals $registers]
+    set at_input [pin_arrivals "[$inst getName]/[[$input getMTerm] getName]"]
+    set before 0.0
+    foreach corner {slow fast} {
+      set before [expr {max($before, abs([dict get $reached $corner] - [dict get $means $corner]))}]
+    }
+    set best ""
+    set best_error $before
+    foreach candidate [dict get $move candidates] {
+      lassign $candidate net pin distance
+      if {[catch {pin_arrivals $pin} arrivals]} {
+        continue
+      }
+      set error 0.0
+      foreach corner {slow fast} {
+        set miss [expr {[dict get $arrivals $corner] + [dict get $reached $corner] - \
+          [dict get $at_input $corner] - [dict get $means $corner]}]
+        set error [expr {max($error, abs($miss))}]
+      }
+      set error [expr {$error + $port_distance_cost * $distance}]
+      if {$error < $best_error - 5.0} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne "" && $best ne [$input getNet]} {
+      lappend chosen [list $input [$input getNet] $best $registers $before]
+    }
+  }
+  foreach change $chosen {
+    lassign $change input previous best
+    $input disconnect
+    $input connect $best
+  }
+  estimate_parasitics -placement
+  set kept 0
+  set reverted 0
+  foreach change $chosen {
+    lassign $change input previous best registers before
+    if {[group_error $registers $means] >= $before} {
+      $input disconnect
+      $input connect $previous
+      incr reverted
+    } else {
+      incr kept
+    }
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
+  }
+  puts "cts: port round $round: $kept clock pins hung again, $reverted put back"
+  port_arrival_report $port_regs
+}
+
+# SRAM BRANCHES
+# Each macro stays below the root gate of its unit and takes its clock from a buffer of its
+# own, hung on the tree net that makes it arrive about 50 ps before the mean of that unit's
+# registers. The early clock meets the macro's 55 ps hold with little delay logic, at a
+# small cost to the setup of its inputs. The choice is measured and made again, with the
+# error taken into the next estimate, until every macro lands within 15 ps.
+set sram_lead 50.0
+set tolerance 15.0
+set distance_cost 0.3
+
+proc arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+
 
 # Candidates of each macro: {net, arrival at its driver, distance to the pin in um}.
 set branches {}
@@ -224,15 +442,8 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Each macro must still be clocked through buffers only from the root gate of its unit.
-proc buffered_source {net} {
-  set driver [driver_pin $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return $net
-  }
-  buffered_source [[[$driver getInst] findITerm A] getNet]
-}
 
+# Each macro must still be clocked through buffers only from the root gate of its unit.
 set report_file [open $report/5_cts_sram_clocks.txt w]
 foreach branch $branches {
   set source [buffered_source [[[dict get $branch macro] findITerm clk] getNet]]
@@ -265,3 +476,4 @@ report_checks -scenes slow -path_delay max -group_path_count 5 -format full_cloc
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > $report/5_cts_hold.rpt
 report_clock_skew > $report/5_cts_skew.rpt
+port_arrival_report [port_path_registers]

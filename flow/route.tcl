@@ -1,6 +1,9 @@
 source $::env(DLP_ROOT)/flow/session.tcl
 source $::env(DLP_ROOT)/flow/stage.tcl
 read_stage 5_cts
+# Detailed routing takes most of the run's time and has the machine to itself, so this stage
+# runs twelve threads where the others run eight. The count is fixed, so that runs repeat.
+set_thread_count 12
 set ::clock_tree_built 1
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 set block [ord::get_db_block]
@@ -17,11 +20,18 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report/6_1_congestion.rpt \
-  -allow_congestion -verbose
 
-# Overflow leaves markers in the congestion report, as violations do in the router's. The run
-# stops at overflow, with the database written for a look at the map.
+# The router's own overflow count is the check: without -allow_congestion it stops on any
+# overflow left after its iterations, and the database is written for a look at the map.
+# The congestion report can also list a marker from the two-dimensional stage while the
+# layer table shows none (a clock delay net in one tile, "Layer -", in the fifth pass); such
+# markers are counted and printed, not judged.
+if {[catch {global_route -congestion_iterations 50 \
+    -congestion_report_file $report/6_1_congestion.rpt -verbose} message]} {
+  write_db $build/6_1_congested.odb
+  error "route: global route left overflow ($message), see $report/6_1_congestion.rpt"
+}
+
 proc count_markers {file} {
   if {![file exists $file]} {
     return 0
@@ -31,11 +41,7 @@ proc count_markers {file} {
   close $channel
   return $count
 }
-set markers [count_markers $report/6_1_congestion.rpt]
-if {$markers > 0} {
-  write_db $build/6_1_congested.odb
-  error "route: global route left $markers overflow markers, see $report/6_1_congestion.rpt"
-}
+puts "route: [count_markers $report/6_1_congestion.rpt] markers in the congestion report"
 puts "route: global route without overflow"
 
 # REPAIR ON GLOBAL ROUTES
@@ -64,13 +70,13 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose} 
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report/6_1_congestion_repair.rpt
-unset_dont_touch [get_nets $port_nets]
-set markers [count_markers $report/6_1_congestion_repair.rpt]
-if {$markers > 0} {
+if {[catch {global_route -end_incremental \
+    -congestion_report_file $report/6_1_congestion_repair.rpt} message]} {
   write_db $build/6_1_congested.odb
-  error "route: repair left $markers overflow markers, see $report/6_1_congestion_repair.rpt"
+  error "route: repair left overflow ($message), see $report/6_1_congestion_repair.rpt"
 }
+unset_dont_touch [get_nets $port_nets]
+puts "route: [count_markers $report/6_1_congestion_repair.rpt] markers after repair"
 
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 estimate_parasitics -global_routing

@@ -38,3 +38,77 @@ proc scan_repair_constraints {} {
     set_output_delay {*}$outside -min 0 $outputs
   }
 }
+
+# Registers on port paths, as the port budgets see them: the endpoints that each stream input
+# reaches and the startpoints that reach each stream output, through any logic.
+proc port_path_registers {} {
+  set found [dict create]
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(s|m)_axis_} [$term getName]]} {
+      continue
+    }
+    set port [get_ports [string map {[ \[ ] \]} [$term getName]]]
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      if {$slash < 0} {
+        continue
+      }
+      # The database keeps the netlist's escaped brackets.
+      set inst_name [string map [list "\[" "\\\[" "\]" "\\\]"] [string range $name 0 [expr {$slash - 1}]]]
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  dict keys $found
+}
+
+# The clock arrival midway between early and late at a pin, at each corner, in ps, as
+# sign-off measures it.
+proc pin_arrivals {name} {
+  # Arrivals are read from the search, which a change leaves stale until timing is updated.
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $found clk]} {
+    error "no clock arrival at $name"
+  }
+  set corners [dict get $found clk]
+  set found {}
+  foreach corner {slow fast} {
+    dict set found $corner [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return $found
+}
+
+# The clock arrival at each register on a port path against the mean arrival at all registers,
+# at each corner. Sign-off allows the larger of 5% of the period and 30 ps; the worst register
+# is printed for each corner.
+proc port_arrival_report {registers} {
+  source /opt/signoff/sdc.tcl
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set worst 0.0
+    set worst_pin ""
+    foreach register $registers {
+      set offset [expr {[dict get [pin_arrivals $register/CLK] $corner] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin $register
+      }
+    }
+    puts [format "port arrival %s: %d registers, mean %.1f ps, worst %+.1f ps at %s" \
+      $corner [llength $registers] $mean $worst $worst_pin]
+  }
+}
