@@ -58,7 +58,6 @@ foreach term [$block getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 
@@ -70,7 +69,10 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose} 
 }
 detailed_placement
 check_placement -verbose
-if {[catch {global_route -end_incremental \
+# The routes are made again from scratch. Incremental global routing stopped on the sixth
+# pass's first hold buffer with an edge usage of 65507 in one tile (GRT-0228), a count that had
+# gone below zero.
+if {[catch {global_route -congestion_iterations 50 \
     -congestion_report_file $report/6_1_congestion_repair.rpt} message]} {
   write_db $build/6_1_congested.odb
   error "route: repair left overflow ($message), see $report/6_1_congestion_repair.rpt"
