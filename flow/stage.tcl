@@ -112,3 +112,142 @@ proc port_arrival_report {registers} {
       $corner [llength $registers] $mean $worst $worst_pin]
   }
 }
+
+# PORT BRANCHES
+# The tree builder balances the port registers with the rest and pads their branches with
+# delay buffers, which leaves them later than the mean arrival that their budgets count from.
+# Each branch below such a chain is hung higher up the chain, at the net that brings its port
+# registers nearest the mean at both corners, and the buffers left without a load are removed.
+proc clock_pin_of {inst} {
+  set master [[$inst getMaster] getName]
+  $inst findITerm [expr {[regexp {^(ICG|SDF|DFF)} $master] ? "CLK" : "A"}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc mean_port_offset {registers means} {
+  set error 0.0
+  foreach corner {slow fast} {
+    set total 0.0
+    foreach register $registers {
+      set total [expr {$total + [dict get [pin_arrivals $register/CLK] $corner]}]
+    }
+    set error [expr {max($error, abs($total / [llength $registers] - [dict get $means $corner]))}]
+  }
+  return $error
+}
+
+proc balance_port_branches {block registers} {
+  source /opt/signoff/sdc.tcl
+  set dbu [$block getDbUnitsPerMicron]
+
+  # The cell under the lowest delay buffer on each register's clock path.
+  set branches [dict create]
+  foreach register $registers {
+    set below [$block findInst $register]
+    set net [[clock_pin_of $below] getNet]
+    for {set step 0} {$step < 60} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[string match delaybuf_* [$cell getName]]} {
+        dict lappend branches [$below getName] $register
+        break
+      }
+      set below $cell
+      set net [[clock_pin_of $cell] getNet]
+    }
+  }
+
+  foreach {name group} $branches {
+    set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+    set inst [$block findInst $name]
+    set input [clock_pin_of $inst]
+    set current [$input getNet]
+    set before [mean_port_offset $group $means]
+    lassign [$inst getLocation] x y
+
+    # Candidates up the chain, each predicted from the arrival at its driver.
+    set reached [dict create]
+    foreach corner {slow fast} {
+      set total 0.0
+      foreach register $group {
+        set total [expr {$total + [dict get [pin_arrivals $register/CLK] $corner]}]
+      }
+      dict set reached $corner [expr {$total / [llength $group]}]
+    }
+    set at_input [pin_arrivals "$name/[[$input getMTerm] getName]"]
+    set best ""
+    set best_error [expr {$before - 5.0}]
+    set net $current
+    for {set step 0} {$step < 60} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [$driver getInst]
+      set net [[$upper findITerm A] getNet]
+      set source [net_driver $net]
+      if {$source eq "NULL"} {
+        break
+      }
+      set arrivals [pin_arrivals "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+      lassign [[$source getInst] getLocation] sx sy
+      set distance [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]
+      set error 0.0
+      foreach corner {slow fast} {
+        set miss [expr {[dict get $arrivals $corner] + [dict get $reached $corner] - \
+          [dict get $at_input $corner] - [dict get $means $corner]}]
+        set error [expr {max($error, abs($miss))}]
+      }
+      set error [expr {$error + 0.3 * $distance}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port branch %s: %d port registers %.1f ps off the mean, left" \
+        $name [llength $group] $before]
+      continue
+    }
+
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set after [mean_port_offset $group $means]
+    if {$after >= $before} {
+      $input disconnect
+      $input connect $current
+      estimate_parasitics -placement
+      puts [format "port branch %s: %d port registers %.1f ps off the mean, left" \
+        $name [llength $group] $before]
+      continue
+    }
+    puts [format "port branch %s: %d port registers from %.1f to %.1f ps off the mean, hung on %s" \
+      $name [llength $group] $before $after [$best getName]]
+
+    # Delay buffers left without a load
+    set net $current
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set upper [[$cell findITerm A] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      set net $upper
+    }
+  }
+}

@@ -181,3 +181,50 @@ The fifth pass's route stage stopped after global route, on the script's own che
 
 The layer table of the same run shows no overflow on M2 to M7, and the marker names a clock
 delay net in a single tile with no layer. It has not been looked into yet.
+
+Sixth pass
+----------
+
+Flow commit 7e16f32 on the frozen RTL (91269bc), clock tree and global route on eight threads,
+routing on twelve.
+
+The fifth pass's hold miss into ``departed`` came from the clock gates. Synthesis and the RTL's
+root gates use RVT clock gates, which slow down far more from FF to SS than the SLVT tree
+buffers. A branch balanced at SS through SLVT delay buffers alone therefore arrives late at FF
+against the gated majority. Every clock gate now takes its SLVT twin before the tree is built::
+
+    cts: 599 clock gates swapped to ICGx1_ASAP7_75t_SL
+    [INFO RSZ-0032] Inserted 135 hold buffers.
+    cts slow: setup WNS 10.2 TNS 0.0, hold WNS 15.2 TNS 0.0 (ps)
+    cts fast: setup WNS 177.5 TNS 0.0, hold WNS -42.3 TNS -42.3 (ps)
+
+The mean arrival at SS fell from 551 to 464 ps, and hold repair needed 135 buffers instead of 590.
+
+The stage now also reports every register on a port path (342 of them, found by tracing the
+stream ports through the timing graph) against the mean arrival at each corner, as sign-off
+measures it. All of them stood late, by 50 to 120 ps at SS. The first attempt at a fix hung
+single registers and clock cells on nets of their own path and made the spread worse::
+
+    port arrival slow: 342 registers, mean 462.4 ps, worst +121.5 ps at array.u_egress.departed_reg
+    cts: port round 1: 18 clock pins hung again, 28 put back
+    port arrival slow: 342 registers, mean 464.3 ps, worst +154.5 ps at array.u_egress.departed_reg
+
+The port registers sit on three branches, each below a chain of delay buffers that the tree
+builder added to match the slowest sinks. Hanging each branch higher up its own chain, tried on
+this pass's tree database, brought the three branch means within 13 ps of the mean at both
+corners::
+
+    port branch clkbuf_leaf_4_clk: 256 port registers from 49.1 to 8.9 ps off the mean, hung on delaynet_142_clk
+    port branch _101823_: 7 port registers from 30.5 to 13.1 ps off the mean, hung on delaynet_29_clk
+    port branch clkbuf_regs_0_clk: 79 port registers from 66.3 to 9.4 ps off the mean, hung on delaynet_160_clk
+
+Single registers moved by the first attempt still stood up to 84 ps off on that database, so the
+branch move replaces the first attempt in the flow. It has not yet run inside a whole pass.
+
+Global route of this pass had no overflow. Hold repair on the global routes then stopped at its
+first buffer, inside incremental global routing::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (143, 272) usage=65507 limit=3300
+
+A usage of 65507 is a count that went below zero. Repair now runs without incremental routing,
+and global route is made again from scratch afterwards.
