@@ -79,7 +79,8 @@
       "+test=swap",
       "+test=backpressure",
       "+test=errors",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

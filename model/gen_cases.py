@@ -219,19 +219,22 @@ class Stim:
         self.model = dm.DlpModel()
         self.ring_writes = 0
 
-    def add(self, word):
+    def add(self, word, modelled=True):
         self.words.append(word)
-        self.model.step(word)
+        if modelled:
+            self.model.step(word)
 
-    def send(self, message, gaps=None):
+    def send(self, message, gaps=None, modelled=True):
+        """With modelled False the model never sees the message, and the case must make its
+        effect on the outputs the same as the model's."""
         count = len(message.beats)
         for index, data in enumerate(message.beats):
             if gaps and index and gaps.get(index):
-                self.add((dm.OP_GAP << 120) | gaps[index])
+                self.add((dm.OP_GAP << 120) | gaps[index], modelled)
             last = index == count - 1
             keep = message.last_keep if last else 0xFF
             tdata = int.from_bytes(bytes(data), "little")
-            self.add((dm.OP_BEAT << 120) | (int(last) << 72) | (keep << 64) | tdata)
+            self.add((dm.OP_BEAT << 120) | (int(last) << 72) | (keep << 64) | tdata, modelled)
 
     def gap(self, cycles):
         self.add((dm.OP_GAP << 120) | cycles)
@@ -541,23 +544,29 @@ FULL_TABLE_RUNS = [
 ]
 
 
-def full_tables(stim, rng):
+def full_tables(stim, rng, slot_key=(0x5A, 0x5, 1), inverted=False, rewrite=True):
     """Slot with all 64 section rows and 32 beam rows in use, eight runs per layer and symbol.
 
     Every row is found by a search when the slot's sections are sent a second time, and the
-    second symbol goes to the other half while the first is read.
+    second symbol goes to the other half while the first is read. Inverted, with an rng in the
+    same state, every row gets the complement of its key: beamId, sectionId, layer and width.
+    Without the rewrite every row is stored once, and every beam row is found by the search of
+    its second section.
     """
     first = 976
     shifts = [rng.randint(2, 9) for _ in range(dm.NUM_ANTENNAS)]
-    stim.configure(EAXC, ant_enable=0xF7BF, shifts=shifts, prb_first=first, prb_count=24,
+    maps = EAXC[::-1] if inverted else EAXC
+    stim.configure(maps, ant_enable=0xF7BF, shifts=shifts, prb_first=first, prb_count=24,
                    timeout=128)
-    slot = Slot(0x5A, 0x5, 1, rng)
+    slot = Slot(*slot_key, rng)
 
     # beamIds one bit away from 0x2A55 or from its complement 0x55AA
     beam_ids = []
     for base in (0x2A55, 0x55AA):
         beam_ids += [base] + [base ^ (1 << bit) for bit in range(15)]
     rng.shuffle(beam_ids)
+    if inverted:
+        beam_ids = [beam ^ 0x7FFF for beam in beam_ids]
     weights = {beam: (rng.randint(3, 6), random_mantissas(rng)) for beam in beam_ids}
 
     # sectionIds of the two symbols differ in one bit per pair
@@ -565,6 +574,12 @@ def full_tables(stim, rng):
     section_ids = [[[0x800 | (layer << 4) | k for k in range(8)] for layer in range(4)]]
     section_ids.append([[section_ids[0][layer][k] ^ (1 << flips[(k + layer) % 8])
                          for k in range(8)] for layer in range(4)])
+    if inverted:
+        section_ids = [[[section ^ 0xFFF for section in layer] for layer in symbol]
+                       for symbol in section_ids]
+
+    def width_of(width):
+        return 5 - width if inverted else width
 
     def send_tables(widths, beams_of, loads):
         for layer in range(4):
@@ -576,7 +591,7 @@ def full_tables(stim, rng):
                                        loads.pop(beam, None), random_modulation(rng))
                     by_width.setdefault(widths[symbol][layer], []).append(section)
             for width, sections in by_width.items():
-                stim.send(slot.control(EAXC[layer], width, sections))
+                stim.send(slot.control(EAXC[layer], width_of(width), sections))
 
     # first pass: sections load their beams on first use
     widths = [[4, 3, 2, 1], [1, 2, 3, 4]]
@@ -584,14 +599,15 @@ def full_tables(stim, rng):
                 {beam: weights[beam] for beam in beam_ids})
 
     # second pass: every section row rewritten, beams found by search, odd rows reloaded
-    rewritten = {beam_ids[row]: (rng.randint(3, 6), random_mantissas(rng))
-                 for row in (1, 3, 5, 9, 10, 11, 13, 17, 21, 27, 31)}
-    order = list(range(32))
-    rng.shuffle(order)
-    widths = [[3, 4, 1, 2], [2, 1, 4, 3]]
-    send_tables(widths,
-                lambda symbol, layer, k: beam_ids[order[(16 * symbol + 4 * k + layer) % 32]],
-                rewritten)
+    if rewrite:
+        rewritten = {beam_ids[row]: (rng.randint(3, 6), random_mantissas(rng))
+                     for row in (1, 3, 5, 9, 10, 11, 13, 17, 21, 27, 31)}
+        order = list(range(32))
+        rng.shuffle(order)
+        widths = [[3, 4, 1, 2], [2, 1, 4, 3]]
+        send_tables(widths,
+                    lambda symbol, layer, k: beam_ids[order[(16 * symbol + 4 * k + layer) % 32]],
+                    rewritten)
 
     # layer 1 of the first symbol comes in two messages
     for symbol in range(2):
@@ -1184,8 +1200,68 @@ def case_extremes():
     return stim
 
 
+def case_tables():
+    stim = Stim("tables")
+
+    # Every key bit of every section and beam row of both parities is stored as 0 and as 1.
+    # A row rewritten after a failed search would take a row that an aliased key left free,
+    # so each row is stored once.
+    for parity, frames in ((0, (0x31, 0x32)), (1, (0x33, 0x34))):
+        for frame, inverted in zip(frames, (False, True)):
+            full_tables(stim, random.Random(1012), (frame, 0x2, parity), inverted, rewrite=False)
+
+    # slot n + 2 starts while m_axis_tready holds a symbol of slot n half read, so the
+    # parity's copy changes under it
+    rng = random.Random(1013)
+    stim.configure(EAXC, shifts=[5] * 16, prb_count=24, timeout=256)
+    beams = {beam: (5, random_mantissas(rng)) for beam in range(1, 5)}
+    layouts = [(EAXC[layer], [(1, 0, 24, 4 - layer, layer + 1, random_modulation(rng))])
+               for layer in range(4)]
+
+    def control(slot):
+        messages = []
+        for eaxc, layout in layouts:
+            section_id, start, count, width, beam, modulation = layout[0]
+            messages.append(slot.control(eaxc, width, [
+                CSection(section_id, start, count, beam, beams[beam], modulation)]))
+        return messages
+
+    slot_n = Slot(0x35, 0x7, 0, rng)
+    for message in control(slot_n):
+        stim.send(message)
+    stim.ready_mode(2)
+    send_symbol(stim, slot_n, layouts, 0)
+    stim.wait(3000)
+    stim.ring_write(dm.REG_ANT_ENABLE, 0xBD7E)
+    stim.ring_write(dm.REG_GAIN_SHIFT_LO, 0x9876_5432)
+    stim.ring_write(dm.REG_GAIN_SHIFT_HI, 0x2345_6789)
+    stim.commit()
+    stim.wait(400)
+
+    # The model takes a new slot of a parity that a closed half still uses as a race. Slot
+    # n + 2 repeats slot n's rows, and each layer of the held symbol has one section, so the
+    # symbol reads no row after its first RE. By the interface specification it keeps the
+    # enables and gain shifts of its first RE, which are what the model gives it. The repeat
+    # after the read-out finds every row as stored and lets the model open the slot.
+    slot_late = Slot(0x35, 0x8, 0, rng)
+    late_control = control(slot_late)
+    for message in late_control:
+        stim.send(message, modelled=False)
+    stim.wait(200)
+    stim.ready_mode(0)
+    stim.wait_out()
+    for message in late_control:
+        stim.send(message)
+    send_symbol(stim, slot_late, layouts, 1)
+    stim.wait_out()
+    stim.read_errors({})
+    stim.end()
+    return stim
+
+
 CASE_BUILDERS = [case_full, case_partial, case_idle, case_sections, case_slots, case_ahead,
-                 case_resets, case_swap, case_backpressure, case_errors, case_extremes]
+                 case_resets, case_swap, case_backpressure, case_errors, case_extremes,
+                 case_tables]
 
 
 def main():
