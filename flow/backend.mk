@@ -10,14 +10,18 @@ $(DLP_STAMPS)/cts.sha1: FORCE $(DLP_BUILD)/4_2_scan.odb $(DLP_STAGE) $(DLP_FLOW)
 $(DLP_STAMPS)/route.sha1: FORCE $(DLP_BUILD)/5_cts.odb $(DLP_STAGE) $(DLP_FLOW)/route.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
-$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
+$(DLP_STAMPS)/eco.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/eco.tcl $(DLP_SDC)
+	$(call dlp_stamp,$(DLP_OPENROAD))
+
+$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 # SCAN, CLOCK TREE AND ROUTING
-.PHONY: scan cts route final
+.PHONY: scan cts route eco final
 scan: $(DLP_BUILD)/4_2_scan.odb
 cts: $(DLP_BUILD)/5_cts.odb
 route: $(DLP_BUILD)/6_1_route.odb
+eco: $(DLP_BUILD)/6_2_eco.odb
 final: $(DLP_BUILD)/6_final.gds
 
 $(DLP_BUILD)/4_2_scan.odb: $(DLP_STAMPS)/scan.sha1
@@ -28,6 +32,9 @@ $(DLP_BUILD)/5_cts.odb: $(DLP_STAMPS)/cts.sha1
 
 $(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/route.sha1
 	$(call dlp_openroad,route.tcl,6_1_route)
+
+$(DLP_BUILD)/6_2_eco.odb: $(DLP_STAMPS)/eco.sha1
+	$(call dlp_openroad,eco.tcl,6_2_eco)
 
 $(DLP_BUILD)/6_final.odb $(DLP_BUILD)/6_final.def $(DLP_BUILD)/6_final.v $(DLP_BUILD)/6_final.spef &: $(DLP_STAMPS)/final.sha1
 	$(call dlp_openroad,finish.tcl,6_final)
