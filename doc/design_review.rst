@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work started, by reading concrete
 cases through it. A second reading of the plan followed and added DR14 to DR19, and a reading of the clocking change
-at RTL freeze added DR20 to DR22. DR23 came from the sign-off crossing check. Every finding below
+at RTL freeze added DR20 to DR22. DR23 came from the sign-off crossing check, and DR24 from the
+clock tree stage's report of the port registers' arrival. Every finding below
 changed the plan except DR12. The last column names the bench run (``+test=NAME``) or the flow run that
 covers the finding.
 
@@ -158,3 +159,12 @@ covers the finding.
      - moderate
      - ``gates_open`` has a two-flop synchronizer of its own from ``rst_n`` (commit 445614c).
      - sign-off ``crossings`` on the clock-tree netlist
+   * - DR24
+     - The root gates in the RTL and the leaf gates from synthesis are RVT clock gates, while the
+       tree is SLVT. A gate's delay grows about three times from FF to SS, a buffer's less than
+       one and a half, so a free branch balanced at SS arrives late at FF (132 ps on ``departed``
+       in the fifth pass).
+     - moderate
+     - Every clock gate takes its SLVT twin in the clock tree stage, before the tree is built
+       (commit 7e16f32).
+     - ``5_cts`` port arrival report, sign-off ``clocks``

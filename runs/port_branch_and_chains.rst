@@ -228,3 +228,51 @@ first buffer, inside incremental global routing::
 
 A usage of 65507 is a count that went below zero. Repair now runs without incremental routing,
 and global route is made again from scratch afterwards.
+
+Seventh pass
+------------
+
+Flow commit 206cf8b on the frozen RTL, from the sixth pass's scan database. The branch move ran
+inside the tree stage::
+
+    port branch clkbuf_leaf_4_clk: 256 port registers from 51.0 to 10.2 ps off the mean, hung on delaynet_142_clk
+    port branch _101823_: 7 port registers from 45.6 to 8.6 ps off the mean, hung on delaynet_34_clk
+    port branch clkbuf_regs_0_clk: 79 port registers from 55.1 to 7.9 ps off the mean, hung on delaynet_161_clk
+    port arrival slow: 342 registers, mean 461.3 ps, worst +65.9 ps at array.u_egress.departed_reg
+    port arrival fast: 342 registers, mean 291.8 ps, worst +63.7 ps at array.u_egress.departed_reg
+
+Only ``departed`` was left outside 40 ps. It stands at the east end of the south band, at the
+end of a long clock wire of its own, and is left to the ECO stage. With the port branches
+earlier, paths that leave them needed more hold delay: 4,142 hold buffers at the tree, against
+135 in the sixth pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS
+     - Hold WNS, SS
+     - Hold WNS, FF
+     - Cells
+   * - tree, before repair
+     - -72.9
+     - -70.4
+     - -82.2
+     - 67,803
+   * - tree, repaired
+     - +10.2
+     - +25.4
+     - +11.2
+     - 74,691
+   * - global route
+     - -74.5
+     - +15.7
+     - -7.2
+     - 74,691
+   * - global route, repaired
+     - -0.3
+     - +15.7
+     - -4.7
+     - 74,776
+
+Global route ran without overflow before and after repair, with no congestion marker.
