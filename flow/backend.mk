@@ -13,7 +13,7 @@ $(DLP_STAMPS)/route.sha1: FORCE $(DLP_BUILD)/5_cts.odb $(DLP_STAGE) $(DLP_FLOW)/
 $(DLP_STAMPS)/eco.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/eco.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
-$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
+$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 # SCAN, CLOCK TREE AND ROUTING
@@ -33,6 +33,8 @@ $(DLP_BUILD)/5_cts.odb: $(DLP_STAMPS)/cts.sha1
 $(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/route.sha1
 	$(call dlp_openroad,route.tcl,6_1_route)
 
+# The ECO stage has run only up to its routing, on a global-route database, and is not yet
+# part of the chain to GDS.
 $(DLP_BUILD)/6_2_eco.odb: $(DLP_STAMPS)/eco.sha1
 	$(call dlp_openroad,eco.tcl,6_2_eco)
 
