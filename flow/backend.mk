@@ -10,6 +10,9 @@ $(DLP_STAMPS)/cts.sha1: FORCE $(DLP_BUILD)/4_2_scan.odb $(DLP_STAGE) $(DLP_FLOW)
 $(DLP_STAMPS)/route.sha1: FORCE $(DLP_BUILD)/5_cts.odb $(DLP_STAGE) $(DLP_FLOW)/route.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
+$(DLP_STAMPS)/detail_route.sha1: FORCE $(DLP_BUILD)/6_0_global_route.odb $(DLP_STAGE) $(DLP_FLOW)/detail_route.tcl $(DLP_SDC)
+	$(call dlp_stamp,$(DLP_OPENROAD) $(DLP_ROUTE_ITERATIONS))
+
 $(DLP_STAMPS)/eco.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/eco.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
@@ -17,9 +20,10 @@ $(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FL
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 # SCAN, CLOCK TREE AND ROUTING
-.PHONY: scan cts route eco final
+.PHONY: scan cts global_route route eco final
 scan: $(DLP_BUILD)/4_2_scan.odb
 cts: $(DLP_BUILD)/5_cts.odb
+global_route: $(DLP_BUILD)/6_0_global_route.odb
 route: $(DLP_BUILD)/6_1_route.odb
 eco: $(DLP_BUILD)/6_2_eco.odb
 final: $(DLP_BUILD)/6_final.gds
@@ -30,8 +34,13 @@ $(DLP_BUILD)/4_2_scan.odb: $(DLP_STAMPS)/scan.sha1
 $(DLP_BUILD)/5_cts.odb: $(DLP_STAMPS)/cts.sha1
 	$(call dlp_openroad,cts.tcl,5_cts)
 
-$(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/route.sha1
-	$(call dlp_openroad,route.tcl,6_1_route)
+$(DLP_BUILD)/6_0_global_route.odb: $(DLP_STAMPS)/route.sha1
+	$(call dlp_openroad,route.tcl,6_0_global_route)
+
+# Detailed routing has the machine to itself, so it runs fourteen threads.
+DLP_ROUTE_ITERATIONS ?= 30
+$(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/detail_route.sha1
+	$(call dlp_openroad,detail_route.tcl,6_1_route,DLP_ROUTE_ITERATIONS=$(DLP_ROUTE_ITERATIONS))
 
 # The ECO stage has run only up to its routing, on a global-route database, and is not yet
 # part of the chain to GDS.

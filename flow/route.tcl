@@ -1,9 +1,6 @@
 source $::env(DLP_ROOT)/flow/session.tcl
 source $::env(DLP_ROOT)/flow/stage.tcl
 read_stage 5_cts
-# Detailed routing takes most of the run's time and has the machine to itself, so this stage
-# runs twelve threads where the others run eight. The count is fixed, so that runs repeat.
-set_thread_count 12
 set ::clock_tree_built 1
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 set block [ord::get_db_block]
@@ -84,12 +81,3 @@ read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 estimate_parasitics -global_routing
 timing_summary repaired
 write_db $build/6_0_global_route.odb
-
-# DETAILED ROUTE
-# The router stops after 30 passes, so that a run which does not converge still leaves a
-# database with its violations listed.
-detailed_route -output_drc $report/6_1_route_drc.rpt -output_maze $build/6_1_maze.log \
-  -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
-write_db $build/6_1_route.odb
-
-puts "route: [count_markers $report/6_1_route_drc.rpt] violations after detailed route"
