@@ -276,3 +276,40 @@ earlier, paths that leave them needed more hold delay: 4,142 hold buffers at the
      - 74,776
 
 Global route ran without overflow before and after repair, with no congestion marker.
+
+The seventh pass's detailed route ran twelve threads (flow commit 206cf8b, ``route.tcl`` of
+babbdd4). Its passes, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time (min)
+   * - 0
+     - 25,425
+     - 34
+   * - 1
+     - 4,330
+     - 53
+   * - 2
+     - 3,100
+     - 37
+   * - 3
+     - stopped half way, 2,376 so far
+     - 15
+
+After the third pass, 1,106 of the 3,100 violations were metal spacing on M3 and 393 end-of-line
+keep-outs on M2, with 308 shorts in all::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing        5     44      0   1106      0     75      0     19      0      1      0
+    Short                0     57      3    169      0     75      1      3      0      0      0
+    eolKeepOut           0    393      0    141      0    173      0      9      0      0      0
+
+At some 30 minutes a pass the router could not reach its limit of 30 passes, or convergence,
+within the working day, and the database is written only at the end. The run was stopped, and
+detailed routing became a stage of its own that starts from the saved global-route database
+with a settable last pass. The seventh pass was then routed again from its global-route database
+with ``make route DLP_ROUTE_ITERATIONS=1``. Passes count from 0, so this runs two passes, which
+the first run had taken to 4,330 violations.
