@@ -178,3 +178,23 @@ means the stage did not produce the figure.
      - -
      - 11,252
      - ``port_branch_and_chains.rst``
+   * - sixth pass: SLVT clock gates, port registers reported
+     - 7e16f32 and babbdd4 (RTL 91269bc)
+     - global route and repair; detailed route stopped in its first pass
+     - +1.5
+     - 0
+     - -4.0
+     - 0
+     - -
+     - 11,307
+     - ``port_branch_and_chains.rst``
+   * - seventh pass: port branches hung up their delay chains
+     - 206cf8b to ac1dd66 (RTL 91269bc)
+     - detailed route after two passes, fill, extraction, GDS
+     - -28.6
+     - -317.9
+     - -5.7
+     - 0
+     - 4,188
+     - 11,269
+     - ``port_branch_and_chains.rst``

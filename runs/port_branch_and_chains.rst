@@ -313,3 +313,15 @@ detailed routing became a stage of its own that starts from the saved global-rou
 with a settable last pass. The seventh pass was then routed again from its global-route database
 with ``make route DLP_ROUTE_ITERATIONS=1``. Passes count from 0, so this runs two passes, which
 the first run had taken to 4,330 violations.
+
+On fourteen threads with the machine to itself, the second run's pass 0 left 25,431 violations
+and pass 1 left 4,188 after 45 minutes, 1,431 of them metal spacing on M3 and 355 shorts::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing        4     62   1431      0    115      0     23      0      1      0
+    Short                0     54    204      2     94      0      0      0      1      0
+    eolKeepOut           0    477    194      0    257      0      9      0      0      0
+    route: 4188 violations after 1 detailed routing passes
+
+The database of this run is the seventh pass's routed database.
+
