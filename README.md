@@ -22,8 +22,8 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 The design is not signed off. The RTL is frozen at commit 91269bc, and the outline at 226.422 by
 181.980 um. The seventh pass (flow commits 206cf8b to ac1dd66) is the first to reach a routed
 database and GDS: its detailed route was stopped after two of its passes, with 4,188
-violations left, so that the database could be finished within the working day. The whole
-sign-off run on it has not been made yet.
+violations left, so that the database could be finished within the working day. Sign-off has
+run on it in parts, and not all of them had finished at this commit.
 
 Figures come from the commit and run named in the last column (records in `runs/`). Timing is in
 `func` at SS 0.63 V 100 C (setup) and at SS and FF (hold). Where a row says "extracted", the
@@ -49,7 +49,7 @@ and none of it is sign-off timing yet.
 | Idle and partial-load power | 15% and 50% of full load | not yet run on the routed database; 8.6% to 9.4% and 48.9% to 49.0% on clock-tree databases with estimated parasitics | `make check-power` |
 | Scan flush through every chain | all 16 chains | not yet run on the routed netlist; passes on the clock-tree netlist of 1dac993 | `make check-scan-flush`, seventh pass |
 | Control outputs known after reset | none unknown | passes on the synthesized netlist | `make check-four-state` |
-| Sign-off | SIGNOFF PASS | not run in full; `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `macros` and `size` pass on the seventh pass's global-route netlist | `signoff/pending` |
+| Sign-off | SIGNOFF PASS | not signed off; on the seventh pass's routed database `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros` and `antenna` pass, and `lvs` finds 70 shorts; the other checks had not finished at this commit | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -68,8 +68,10 @@ Open, each with its figure in `signoff/pending`:
   to 50 minutes on twelve to fourteen threads, and after three passes 3,100 violations were left,
   1,106 of them metal spacing on M3. The seventh pass's database was finished after two passes,
   with 4,188 violations, so the `routing`, `drc`, `lvs` and `antenna` checks cannot pass on it.
-- The whole sign-off run on the routed database, and with it `runs/signoff.csv`, the views
-  (`make views`) and the IR drop.
+- The rest of the sign-off run on the routed database (timing, power, IR drop, DRC, gate-level
+  simulation and the RTL match), and with it `runs/signoff.csv`. The views (`make views`) were
+  written from the routed database but are not checked yet.
+- LVS finds 70 shorts in the GDS, VDD to VSS among them, from the routing violations left.
 - The ECO stage (`make eco`) has run only up to its routing, on a global-route database, where it
   brought `departed` to 29 ps of the mean arrival. It is not yet part of the chain to GDS.
 - The output qualifiers of `s_axis_tready` and `m_axis_tvalid` still take the core reset flop,
