@@ -47,9 +47,9 @@ and none of it is sign-off timing yet.
 | Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches at 3be1f3c | `.ci/run` |
 | Static IR drop | 2% per rail | not measured by sign-off yet; the flow's own estimate at placement read 1.58% at an input activity of 0.2 | `runs/power_grid.rst` |
 | Idle and partial-load power | 15% and 50% of full load | not yet run on the routed database; 8.6% to 9.4% and 48.9% to 49.0% on clock-tree databases with estimated parasitics | `make check-power` |
-| Scan flush through every chain | all 16 chains | not yet run on the routed netlist; passes on the clock-tree netlist of 1dac993 | `make check-scan-flush`, seventh pass |
+| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops, lengths and inversion as stitched | `make check-scan-flush`, seventh pass |
 | Control outputs known after reset | none unknown | passes on the synthesized netlist | `make check-four-state` |
-| Sign-off | SIGNOFF PASS | not signed off; on the seventh pass's routed database `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros` and `antenna` pass, and `lvs` finds 70 shorts; the other checks had not finished at this commit | `signoff/pending` |
+| Sign-off | SIGNOFF PASS | not signed off; on the seventh pass's routed database `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `antenna` and `power` pass, and `lvs` finds 70 shorts; the other checks had not finished at this commit | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -68,8 +68,8 @@ Open, each with its figure in `signoff/pending`:
   to 50 minutes on twelve to fourteen threads, and after three passes 3,100 violations were left,
   1,106 of them metal spacing on M3. The seventh pass's database was finished after two passes,
   with 4,188 violations, so the `routing`, `drc`, `lvs` and `antenna` checks cannot pass on it.
-- The rest of the sign-off run on the routed database (timing, power, IR drop, DRC, gate-level
-  simulation and the RTL match), and with it `runs/signoff.csv`. The views (`make views`) were
+- The rest of the sign-off run on the routed database (timing, IR drop, DRC and the RTL match),
+  and with it `runs/signoff.csv`, and the power ratios on the routed, extracted design. The views (`make views`) were
   written from the routed database but are not checked yet.
 - LVS finds 70 shorts in the GDS, VDD to VSS among them, from the routing violations left.
 - The ECO stage (`make eco`) has run only up to its routing, on a global-route database, where it
