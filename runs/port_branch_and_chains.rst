@@ -134,8 +134,8 @@ The fourth pass went on to routing, and the third pass's detailed routing was st
 Global route used 36% of the derated M2, 35% of M3, 21% of M4 and under 12% above. The detailed
 router's first pass took 48 minutes on eight threads and left 26,268 violations, nearly all on M2
 to M4 (``Recheck``, ``eolKeepOut``, ``Short`` and ``Metal Spacing``). Its second pass was down to
-19,903 at half way when the run was stopped, 1 h 40 min in, because it could not end in this
-session's time. No routed database exists yet.
+19,903 at half way when the run was stopped, 1 h 40 min in, because it could not end within the
+working day. That pass left no routed database.
 
 Sign-off, run on the fourth pass's clock-tree database (``--only`` with ``-D stage=5_cts``, so
 without extracted parasitics), found:
