@@ -49,7 +49,7 @@ and none of it is sign-off timing yet.
 | Idle and partial-load power | 15% and 50% of full load | not yet run on the routed database; 8.6% to 9.4% and 48.9% to 49.0% on clock-tree databases with estimated parasitics | `make check-power` |
 | Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops, lengths and inversion as stitched | `make check-scan-flush`, seventh pass |
 | Control outputs known after reset | none unknown | passes on the synthesized netlist | `make check-four-state` |
-| Sign-off | SIGNOFF PASS | not signed off; on the seventh pass's routed database `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `antenna` and `power` pass, and `lvs` finds 70 shorts; the other checks had not finished at this commit | `signoff/pending` |
+| Sign-off | SIGNOFF PASS | not signed off; on the seventh pass's routed database `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `antenna`, `power`, `rtl`, `corners`, `parasitics` and `faults` pass; `slack` (setup -28.6 ps at SS, hold -5.7 ps at FF), `electrical` (slew on 313 pins at SS), `drc` and `lvs` (70 shorts) fail; `clocks`, `sdc`, `constrained`, `exceptions`, `ir` and the record had not finished at this commit | `signoff/pending` |
 
 ## What is closed and what is open
 
@@ -68,8 +68,10 @@ Open, each with its figure in `signoff/pending`:
   to 50 minutes on twelve to fourteen threads, and after three passes 3,100 violations were left,
   1,106 of them metal spacing on M3. The seventh pass's database was finished after two passes,
   with 4,188 violations, so the `routing`, `drc`, `lvs` and `antenna` checks cannot pass on it.
-- The rest of the sign-off run on the routed database (timing, IR drop, DRC and the RTL match),
-  and with it `runs/signoff.csv`, and the power ratios on the routed, extracted design. The views (`make views`) were
+- The rest of the sign-off run on the routed database (`clocks`, `sdc`, `constrained`,
+  `exceptions`, `ir`), `runs/signoff.csv`, and the power ratios on the routed, extracted design.
+- Setup, hold and slew after routing: the routed database has had no repair on extracted
+  parasitics; the ECO stage is meant to do it. The views (`make views`) were
   written from the routed database but are not checked yet.
 - LVS finds 70 shorts in the GDS, VDD to VSS among them, from the routing violations left.
 - The ECO stage (`make eco`) has run only up to its routing, on a global-route database, where it
