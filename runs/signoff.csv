@@ -1,0 +1,2 @@
+name,figure,value
+dlp,bench_cycles_per_re,16
