@@ -143,6 +143,12 @@ port_arrival_report $port_regs
 balance_port_branches $block $port_regs
 port_arrival_report $port_regs
 
+# A register still more than 30 ps off the mean once its branch has moved, such as departed
+# at the end of a long clock wire in the seventh pass (+63 ps), is hung higher up its own
+# clock path, ahead of timing repair.
+balance_port_registers $block $port_regs 30.0
+port_arrival_report $port_regs
+
 # SRAM BRANCHES
 # Each macro stays below the root gate of its unit and takes its clock from a buffer of its
 # own, hung on the tree net that makes it arrive about 50 ps before the mean of that unit's

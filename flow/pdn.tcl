@@ -9,15 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, then straps on M5 to M9. The block's supply pins are its M9 straps.
-# The rail current reaches M5 through one via stack at each strap crossing, and at the array
-# those stacks and the thin M5 and M6 straps set the drop. M5 and M6 therefore stand at
-# 1.35 um, four times the stock density, and M7 at 5.4 um. M8 carries no signals and is
-# dense as well.
+# The rail current reaches M5 through one via stack at each strap crossing, and those stacks
+# set the drop. M5 and M6 stand at 2.7 um and M7 at 5.4 um; M8 carries no signals and is
+# dense. The seventh pass had M5 and M6 at 1.35 um: sign-off read a worst VDD drop of 0.18%
+# on its routed database, against a limit of 2%, while the M3 landing pads of the stacks left
+# 1,344 of the 1,431 M3 spacing violations after its detailed route. The flow's own estimate
+# at placement ranks this grid 1.8 times the drop of the denser one (power grid record).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.350 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 1.350 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 5.400 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 5.400 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 10.800 -offset 2.000

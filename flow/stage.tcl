@@ -251,3 +251,85 @@ proc balance_port_branches {block registers} {
     }
   }
 }
+
+# A register still off the mean after its branch moved, such as one at the end of a long
+# wire, is hung on a net of its own clock path, at the register or at the topmost buffer that
+# serves it alone.
+proc balance_port_registers {block registers limit} {
+  source /opt/signoff/sdc.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  foreach register $registers {
+    set before [mean_port_offset [list $register] $means]
+    if {$before <= $limit} {
+      continue
+    }
+    set mover [$block findInst $register]
+    while {1} {
+      set driver [net_driver [[clock_pin_of $mover] getNet]]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set loads 0
+      foreach iterm [[[[$driver getInst] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 1} {
+        break
+      }
+      set mover [$driver getInst]
+    }
+    set input [clock_pin_of $mover]
+    set current [$input getNet]
+    lassign [$mover getLocation] x y
+    set reached [pin_arrivals $register/CLK]
+    set at_input [pin_arrivals "[$mover getName]/[[$input getMTerm] getName]"]
+    set best ""
+    set best_error [expr {$before - 5.0}]
+    set net $current
+    for {set step 0} {$step < 60} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set source [net_driver $net]
+      if {$source eq "NULL"} {
+        break
+      }
+      set arrivals [pin_arrivals "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+      lassign [[$source getInst] getLocation] sx sy
+      set distance [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]
+      set error 0.0
+      foreach corner {slow fast} {
+        set miss [expr {[dict get $arrivals $corner] + [dict get $reached $corner] - \
+          [dict get $at_input $corner] - [dict get $means $corner]}]
+        set error [expr {max($error, abs($miss))}]
+      }
+      set error [expr {$error + 0.3 * $distance}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port register %s: %.1f ps off the mean, left" $register $before]
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set after [mean_port_offset [list $register] $means]
+    if {$after >= $before} {
+      $input disconnect
+      $input connect $current
+      estimate_parasitics -placement
+      puts [format "port register %s: %.1f ps off the mean, left" $register $before]
+      continue
+    }
+    puts [format "port register %s: from %.1f to %.1f ps off the mean, %s hung on %s" \
+      $register $before $after [$mover getName] [$best getName]]
+  }
+}
