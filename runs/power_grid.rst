@@ -69,3 +69,24 @@ global route in the first pass.
 
 Not checked here: the drop at the bench's activity and on the routed grid, which sign-off
 measures, and the M6-to-M7 and M8-to-M9 via spacing, which the decks judge.
+
+Sign-off drop on the seventh pass, and the sparser grid of the eighth
+-----------------------------------------------------------------------
+
+``signoff run --only ir`` on the seventh pass's routed database (grid of commit ffd251a, M5 and
+M6 at 1.35 um) read, with the bench's full-load activity at TT (67.1 mW) and the supplies fed
+over the block's 21 M9 pin shapes of each rail::
+
+    drop/VDD  0.18271 % (at most 2), 1.28 mV at delaybuf_106_clk (73.818, 121.77)
+    drop/VSS  0.17657 % (at most 2), 1.24 mV at parser.section_table.macro (9.44, 87.84)
+
+The flow's own estimate above (110 mW at SS, an input activity of 0.2) reads about nine times
+that, so it ranks grids but overstates the drop that sign-off measures.
+
+The same stacks cost the router dearly. After the seventh pass's detailed route, 1,344 of the
+1,431 M3 metal spacing violations were between a signal wire and a VDD or VSS shape: the M3
+landing pads of the M2-to-M5 stacks, 90 nm wide on a layer whose tracks stand 36 nm apart, one
+at every rail under each strap. The eighth pass (commit bfea400) returns M5 and M6 to 2.7 um,
+which halves the stacks; the estimate above puts that grid (row "denser M7") at 1.8 times the
+drop of the chosen one, some 0.33% at sign-off's activity. Its sign-off drop is in the eighth
+pass's record.

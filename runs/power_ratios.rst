@@ -151,4 +151,33 @@ What the figures leave out
   full load, which again makes the ratios pessimistic.
 - The flop models are two-state and have no timing checks. The SRAM views are typical only, which
   matters here only through the activity of the read data.
-- No routed or extracted database has been measured yet.
+
+Routed and extracted: the seventh pass
+--------------------------------------
+
+``make check-power`` on the seventh pass's routed database (flow commit ac1dd66, RTL 91269bc),
+with its netlist ``6_final.v`` and the flow's extraction ``6_final.spef``::
+
+    power_netlist: 688 cells drive nothing, 688 of them left out of the simulated copy
+    power: bench compiled in 380 s
+    power: three runs simulated in 514 s
+    power full     standard cells 18.6401 mW (internal 11.1011, switching 7.2311, leakage 0.3078), macros 21.3491 mW, 99.44% of pins annotated
+    power partial  standard cells 9.1969 mW (internal 5.6272, switching 3.2530, leakage 0.3167), macros 19.7075 mW, 99.44% of pins annotated
+    power idle     standard cells 1.8518 mW (internal 1.1399, switching 0.3431, leakage 0.3689), macros 1.2155 mW, 99.44% of pins annotated
+    PASS power_idle_ratio: 9.93%
+    PASS power_partial_ratio: 49.34%
+
+The groups of ``report_power`` in the ``full`` run (W)::
+
+    Sequential             2.68e-03   7.12e-04   3.99e-05   3.43e-03   8.6%
+    Combinational          4.36e-03   4.36e-03   7.14e-05   8.79e-03  22.0%
+    Clock                  4.07e-03   2.16e-03   1.97e-04   6.42e-03  16.1%
+    Macro                  2.02e-02   0.00e+00   1.16e-03   2.13e-02  53.4%
+
+Both ratios pass. The partial ratio stands 0.66 points under its limit of 50%, a little closer
+than on the clock-tree estimate above: against it, idle standard-cell power rose from 1.63 to
+1.85 mW, partial load fell from 9.29 to 9.20 mW and full load from 19.00 to 18.64 mW. The two
+databases differ in RTL and tree as well as in their wires, so the change is not put down to
+routing alone. That database's detailed route was
+stopped with 4,188 violations left, so its wires are close to, but not, a clean route.
+
