@@ -50,6 +50,24 @@ set_output_delay {*}$core_outside -min 0 $ifft_outputs
 set_input_delay {*}$core_outside -max 410 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
+# SCAN PORTS
+# Scan shift is off in this mode, so the scan ports carry no data. They keep the deframer's
+# budget from the mean arrival of their chain's clock (chains 0 to 14 on clk, chain 15 on
+# ring_clk), so that every port stays constrained and the chain ends stay timed.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+foreach {outside inputs outputs} [list $core_outside $core_scan_in $core_scan_out \
+    [at_mean_arrival ring_clk] {scan_in[15]} {scan_out[15]}] {
+  set_input_delay {*}$outside -max 330 [get_ports $inputs]
+  set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  set_output_delay {*}$outside -max 330 [get_ports $outputs]
+  set_output_delay {*}$outside -min 0 [get_ports $outputs]
+}
+
 # RING_CLK: REGISTER RING
 set ring_outside [at_mean_arrival ring_clk]
 

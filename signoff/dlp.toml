@@ -92,6 +92,15 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "ring_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
+# In the functional mode the scan ports carry no data and take the deframer's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 # In scan shift the functional ports carry the tester's quarter-period budget, as the scan ports do.
 [[timing.port]]
 name = "s_axis_*"
