@@ -12,6 +12,9 @@ file mkdir $report
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     set names {}
     foreach iterm [$net getITerms] {
       lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -21,9 +24,13 @@ proc net_pins {block} {
   return $pins
 }
 set pins_before [net_pins $block]
+# Each cell's master and place, to tell the cells that repair resized or moved.
+proc cell_state {inst} {
+  concat [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -33,13 +40,79 @@ set_global_routing_layer_adjustment M4-M7 0.20
 global_route -start_incremental
 
 # PORT REGISTERS
-# A register left off the mean arrival by the tree, such as departed at the end of a long
-# clock wire, is hung higher up its own clock path, as in the clock tree stage.
+# The clock tree stage holds the stream port registers within 30 ps of the mean arrival on
+# estimated wires; one that routing has moved further off is hung again here. In the
+# functional mode the scan ports have budgets from the mean arrival too, so the first and
+# last register of each core chain join them.
+proc scan_port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  for {set chain 0} {$chain < 15} {incr chain} {
+    set pins [concat [get_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only -flat] \
+      [get_fanin -to [get_ports "scan_out\[$chain\]"] -startpoints_only -flat]]
+    foreach pin $pins {
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  dict keys $found
+}
+
+# A register that arrives too early takes a clock buffer of its own in front of its clock
+# pin, up to four, while that brings it closer to the mean.
+proc delay_early_registers {block registers limit} {
+  source /opt/signoff/sdc.tcl
+  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  set index 0
+  foreach register $registers {
+    set inst [$block findInst $register]
+    for {set added 0} {$added < 4} {incr added} {
+      set reached [pin_arrivals $register/CLK]
+      set offset [expr {[dict get $reached slow] - [dict get $means slow]}]
+      set before [mean_port_offset [list $register] $means]
+      if {$offset >= 0 || $before <= $limit} {
+        break
+      }
+      set pin [clock_pin_of $inst]
+      set net [$pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] \
+        port_clock_delay_$index]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block port_clock_delay_net_$index]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $pin disconnect
+      $pin connect $branch
+      incr index
+      estimate_parasitics -placement
+      set after [mean_port_offset [list $register] $means]
+      puts [format "port register %s: from %.1f to %.1f ps off the mean with a clock buffer" \
+        $register $before $after]
+      if {$after >= $before} {
+        $pin disconnect
+        $pin connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch
+        estimate_parasitics -placement
+        break
+      }
+    }
+  }
+}
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set port_regs [port_path_registers]
+set port_regs [concat [port_path_registers] [scan_port_registers]]
 port_arrival_report $port_regs
 balance_port_registers $block $port_regs 30.0
+delay_early_registers $block $port_regs 30.0
 port_arrival_report $port_regs
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -51,6 +124,94 @@ write_spef $build/6_2_eco_before.spef
 read_spef -corner slow $build/6_2_eco_before.spef
 read_spef -corner fast $build/6_2_eco_before.spef
 timing_summary extracted
+
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 60 ps at TT. On the seventh pass 22 were over, up to 94 ps, at
+# the end of one leaf net that spans the m_axis_tdata registers along the south edge (a BUFx8
+# driving 30 of them) and on a few upper tree nets; at SS the same pins read 1.12 times as
+# much. A driver of clock pins over 58 ps at SS takes the next larger buffer up to BUFx16f.
+# Past that the slew is the wire's: a copy of the driver, on the same input net, is placed at
+# the middle of the pins that are over, and takes them. A net that was split loses its
+# extracted parasitics, so later rounds leave it alone.
+set clock_buffer_steps {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL}
+set clock_edited [dict create]
+for {set round 0} {$round < 5} {incr round} {
+  set over [dict create]
+  set worst {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= 58.0} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      continue
+    }
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    if {[dict exists $clock_edited $name]} {
+      continue
+    }
+    dict lappend over $name [sta::sta_to_db_pin $pin]
+    lappend worst [list $slew [get_full_name $pin]]
+  }
+  set worst [lsort -real -decreasing -index 0 $worst]
+  puts [format "eco: round %d, %d clock pins over 58 ps at SS on %d drivers%s" $round \
+    [llength $worst] [dict size $over] \
+    [expr {[llength $worst] ? [format ", worst %.1f ps at %s" {*}[lindex $worst 0]] : ""}]]
+  if {![dict size $over]} {
+    break
+  }
+  set split 0
+  dict for {name pins} $over {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $clock_buffer_steps $master]
+    if {$step >= 0 && $step < [llength $clock_buffer_steps] - 1} {
+      set bigger [lindex $clock_buffer_steps [expr {$step + 1}]]
+      puts "eco: clock driver $name from $master to $bigger"
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      continue
+    }
+    dict set clock_edited $name 1
+    if {![string match BUF* $master]} {
+      puts "eco: clock driver $name ($master) left"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_split_${round}_$split]
+    $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_split_net_${round}_$split]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "eco: clock driver $name ($master) copied as [$copy getName] for [llength $pins] pins"
+    dict set clock_edited [$copy getName] 1
+    incr split
+  }
+}
+global_connect
+
+# The edits leave the parasitics estimator with nets marked stale, which stops repair with
+# EST-0104. A placement estimate clears them, and the wires are extracted again.
+estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_2_eco_clock.spef
+read_spef -corner slow $build/6_2_eco_clock.spef
+read_spef -corner fast $build/6_2_eco_clock.spef
+timing_summary clock_slew
 scan_repair_constraints
 
 set port_nets {}
@@ -60,16 +221,23 @@ foreach term [$block getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
+# Slew first: the seventh pass's routed database had 313 pins over the library's 320 ps at
+# SS with nothing repaired after routing.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
   puts "eco: hold repair stopped: $message"
 }
 unset_dont_touch [get_nets $port_nets]
 
-# Only the new and resized cells move.
+# Only the new and resized cells move. A resized cell kept its name, so it is told apart by
+# its master: locked in place, a cell that grew overlapped its neighbors in a trial on the
+# seventh pass.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -81,11 +249,26 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# The wires of every net whose pins changed are taken out and routed again.
+# The wires of every net whose pins changed, or that reaches a cell which was resized or
+# moved, are taken out and routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
 set pins_after [net_pins $block]
 set changed 0
 dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins \
+      && ![dict exists $touched $name]} {
     continue
   }
   set net [$block findNet $name]
