@@ -14,7 +14,7 @@ $(DLP_STAMPS)/detail_route.sha1: FORCE $(DLP_BUILD)/6_0_global_route.odb $(DLP_S
 	$(call dlp_stamp,$(DLP_OPENROAD) $(DLP_ROUTE_ITERATIONS))
 
 $(DLP_STAMPS)/eco.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/eco.tcl $(DLP_SDC)
-	$(call dlp_stamp,$(DLP_OPENROAD))
+	$(call dlp_stamp,$(DLP_OPENROAD) $(DLP_ECO_ROUTE_ITERATIONS))
 
 $(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
@@ -44,8 +44,9 @@ $(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/detail_route.sha1
 
 # The ECO stage repairs slew, setup and hold on extracted parasitics of the routed database
 # and routes the nets that it touched again; fill and GDS follow it.
+DLP_ECO_ROUTE_ITERATIONS ?= 30
 $(DLP_BUILD)/6_2_eco.odb: $(DLP_STAMPS)/eco.sha1
-	$(call dlp_openroad,eco.tcl,6_2_eco)
+	$(call dlp_openroad,eco.tcl,6_2_eco,DLP_ECO_ROUTE_ITERATIONS=$(DLP_ECO_ROUTE_ITERATIONS))
 
 $(DLP_BUILD)/6_final.odb $(DLP_BUILD)/6_final.def $(DLP_BUILD)/6_final.v $(DLP_BUILD)/6_final.spef &: $(DLP_STAMPS)/final.sha1
 	$(call dlp_openroad,finish.tcl,6_final)

@@ -1,7 +1,7 @@
 source $::env(DLP_ROOT)/flow/session.tcl
 source $::env(DLP_ROOT)/flow/stage.tcl
 read_stage 6_1_route
-set_thread_count 12
+set_thread_count 14
 set ::clock_tree_built 1
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 set block [ord::get_db_block]
@@ -283,7 +283,10 @@ if {[catch {global_route -end_incremental -congestion_report_file $report/6_2_co
   write_db $build/6_2_congested.odb
   error "eco: incremental global route failed ($message)"
 }
-detailed_route -output_drc $report/6_2_eco_drc.rpt -droute_end_iter 30 -verbose 1
+# As in the detailed routing stage, the last pass is settable (DLP_ECO_ROUTE_ITERATIONS, 30
+# unless set), so that a route that does not converge still leaves a database.
+set iterations [expr {[info exists ::env(DLP_ECO_ROUTE_ITERATIONS)] ? $::env(DLP_ECO_ROUTE_ITERATIONS) : 30}]
+detailed_route -output_drc $report/6_2_eco_drc.rpt -droute_end_iter $iterations -verbose 1
 write_db $build/6_2_eco.odb
 
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
