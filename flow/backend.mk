@@ -16,7 +16,7 @@ $(DLP_STAMPS)/detail_route.sha1: FORCE $(DLP_BUILD)/6_0_global_route.odb $(DLP_S
 $(DLP_STAMPS)/eco.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/eco.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD) $(DLP_ECO_ROUTE_ITERATIONS))
 
-$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
+$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 # SCAN, CLOCK TREE AND ROUTING
@@ -42,8 +42,10 @@ DLP_ROUTE_ITERATIONS ?= 30
 $(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/detail_route.sha1
 	$(call dlp_openroad,detail_route.tcl,6_1_route,DLP_ROUTE_ITERATIONS=$(DLP_ROUTE_ITERATIONS))
 
-# The ECO stage repairs slew, setup and hold on extracted parasitics of the routed database
-# and routes the nets that it touched again; fill and GDS follow it.
+# The ECO stage repairs clock pin slew, port register arrivals, slew, setup and hold on
+# extracted parasitics of the routed database and routes the nets that it touched again. It is
+# outside the chain to GDS: on the eighth pass its detailed route counted over a million
+# violations in its first pass and was stopped (runs/grid_density_and_eco.rst).
 DLP_ECO_ROUTE_ITERATIONS ?= 30
 $(DLP_BUILD)/6_2_eco.odb: $(DLP_STAMPS)/eco.sha1
 	$(call dlp_openroad,eco.tcl,6_2_eco,DLP_ECO_ROUTE_ITERATIONS=$(DLP_ECO_ROUTE_ITERATIONS))

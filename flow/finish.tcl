@@ -1,6 +1,6 @@
 source $::env(DLP_ROOT)/flow/session.tcl
 source $::env(DLP_ROOT)/flow/stage.tcl
-read_stage 6_2_eco
+read_stage 6_1_route
 set ::clock_tree_built 1
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 set report $build/reports
