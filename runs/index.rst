@@ -198,3 +198,13 @@ means the stage did not produce the figure.
      - 4,188
      - 11,269
      - ``port_branch_and_chains.rst``
+   * - eighth pass: power grid at 2.7 um, scan port budgets in ``func``
+     - bfea400 to 5c96d3c (RTL 91269bc)
+     - detailed route after two passes, fill, extraction, GDS; ECO stage stopped in its routing
+     - -0.3
+     - -0.3
+     - -14.9
+     - 0
+     - 2,692
+     - 11,266
+     - ``grid_density_and_eco.rst``

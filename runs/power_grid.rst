@@ -88,5 +88,6 @@ The same stacks cost the router dearly. After the seventh pass's detailed route,
 landing pads of the M2-to-M5 stacks, 90 nm wide on a layer whose tracks stand 36 nm apart, one
 at every rail under each strap. The eighth pass (commit bfea400) returns M5 and M6 to 2.7 um,
 which halves the stacks; the estimate above puts that grid (row "denser M7") at 1.8 times the
-drop of the chosen one, some 0.33% at sign-off's activity. Its sign-off drop is in the eighth
-pass's record.
+drop of the chosen one, some 0.33% at sign-off's activity. The whole sign-off run on the eighth
+pass's routed database read 0.28% on VDD and 0.27% on VSS (1.94 mV and 1.87 mV worst), so on the
+sparser grid the drop stays under a seventh of the limit.

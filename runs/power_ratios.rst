@@ -181,3 +181,27 @@ databases differ in RTL and tree as well as in their wires, so the change is not
 routing alone. That database's detailed route was
 stopped with 4,188 violations left, so its wires are close to, but not, a clean route.
 
+Routed and extracted: the eighth pass
+-------------------------------------
+
+The same command on the eighth pass's routed database (flow commit 5c96d3c, RTL 91269bc)::
+
+    power_netlist: 688 cells drive nothing, 688 of them left out of the simulated copy
+    power: bench compiled in 540 s
+    power: three runs simulated in 470 s
+    power full     standard cells 18.5266 mW (internal 11.0979, switching 7.1208, leakage 0.3079), macros 21.3491 mW, 99.44% of pins annotated
+    power partial  standard cells 9.1300 mW (internal 5.6271, switching 3.1862, leakage 0.3167), macros 19.7075 mW, 99.44% of pins annotated
+    power idle     standard cells 1.8363 mW (internal 1.1407, switching 0.3268, leakage 0.3689), macros 1.2155 mW, 99.44% of pins annotated
+    PASS power_idle_ratio: 9.91%
+    PASS power_partial_ratio: 49.28%
+
+Its groups in the ``full`` run (W)::
+
+    Sequential             2.67e-03   7.04e-04   3.98e-05   3.42e-03   8.6%
+    Combinational          4.35e-03   4.30e-03   7.15e-05   8.73e-03  21.9%
+    Clock                  4.07e-03   2.12e-03   1.97e-04   6.38e-03  16.0%
+    Macro                  2.02e-02   0.00e+00   1.16e-03   2.13e-02  53.5%
+
+Both ratios pass; the partial ratio stands 0.72 points under its limit. This database's detailed
+route was also finished with violations left (2,692).
+

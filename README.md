@@ -9,7 +9,7 @@ macros.
 
 ![Routed design](runs/routed.png)
 
-*The seventh pass's routed database (flow commit ac1dd66, RTL 91269bc), after two detailed
+*The eighth pass's routed database (flow commit 5c96d3c, RTL 91269bc), after two detailed
 routing passes: the nine SRAM macros, the signal wires, and the stream ports along the south
 edge. Written by `flow/finish.tcl` from `6_final.odb`.*
 
@@ -20,62 +20,65 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 ## Targets and results
 
 The design is not signed off. The RTL is frozen at commit 91269bc, and the outline at 226.422 by
-181.980 um. The seventh pass (flow commits 206cf8b to ac1dd66) is the first to reach a routed
-database and GDS: its detailed route was stopped after two of its passes, with 4,188
-violations left, so that the database could be finished within the working day. Sign-off has
-run on it in parts, and not all of them had finished at this commit.
+181.980 um. The eighth pass (flow commits bfea400 to 5c96d3c, record
+`runs/grid_density_and_eco.rst`) is the latest layout: its detailed route was finished after
+two of the router's passes with 2,692 violations left, and sign-off has run on it in full in
+both modes at SS, TT and FF (`runs/signoff.csv`, written by that run).
 
-Figures come from the commit and run named in the last column (records in `runs/`). Timing is in
-`func` at SS 0.63 V 100 C (setup) and at SS and FF (hold). Where a row says "extracted", the
-parasitics come from the flow's own extraction of the routed wires, otherwise they are estimated,
-and none of it is sign-off timing yet.
+Figures come from the run named in the last column. Timing is in `func` at SS 0.63 V 100 C
+(setup) and at SS and FF (hold). "Sign-off" figures are the `signoff` command's own, on its own
+extraction of the eighth pass's GDS database; "flow" figures are the flow's extraction.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Throughput | at most 16 cycles per RE | 16.000 | bench `full`, `.ci/run` at 1d89ce4 |
+| Throughput | at most 16 cycles per RE | 16.000 | bench `full`, sign-off run on the eighth pass |
 | First result after join-buffer read | at most 15 cycles | 14 by design, RTL assertion holds in all bench runs | bench |
-| Core clock, setup | 813.8 ps, WNS >= 0 | -28.6 ps at SS (TNS -317.9 ps) extracted; -0.3 ps on one endpoint after global route and repair | seventh pass, `runs/port_branch_and_chains.rst` |
-| Hold, `func`, SS and FF | >= 0 | +18.2 ps at SS and -5.7 ps at FF (TNS -46.5 ps) extracted; +15.7 ps at SS and -4.7 ps at FF after global route and repair | seventh pass |
-| Hold, `shift` | >= 0 | repaired with the scan enable free, not reported by mode | |
-| Registers on port paths | within 5% of the period or 30 ps of the mean arrival (ASAP7) | 341 of 342 within 40.7 ps at SS and FF after the tree (placement estimate); `departed` +63 ps | seventh pass, tree stage report |
-| Cells | about 50,000 (ceiling 100,000) | 60,508 at synthesis, 74,776 after routing | `signoff --only size`, seventh pass |
-| Utilization | 53% | 52.87% of the fixed core from the synthesized area (91269bc) | `flow/floorplan.tcl` |
+| Core clock, setup | 813.8 ps, WNS >= 0 | -0.34 ps at SS on 1 of 29,440 endpoints (sign-off); -0.3 ps (flow) | eighth pass |
+| Hold, `func` and `shift`, SS and FF | >= 0 | -0.48 ps at SS on 1 endpoint (a scan input), -6.8 ps at FF on 39 endpoints (-96.9 ps in all, join buffer registers into their SRAM) in both modes (sign-off) | eighth pass |
+| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | 368 of 372 at SS and 370 at TT; the worst is a scan chain's first register, 62.0 ps early at SS (sign-off) | eighth pass |
+| Clock pin slew | at most 60 ps at TT (ASAP7) | 10 of 13,798 pins over, worst 87.6 ps at `m_axis_tdata[0]_reg` (sign-off) | eighth pass |
+| Cells | about 50,000 (ceiling 100,000) | 56,461 at synthesis, buffers and ties aside (`synth_cells` 60,291); 74,735 standard cells after routing | sign-off `size`, eighth pass |
+| Utilization | 53% | 52.87% of the fixed core from the synthesized area (91269bc) | `make check-floorplan` |
 | Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 13.59% of the routed design's cells | `make check-slvt`, seventh pass |
-| Flops behind clock gates | at least 85% | 99.22% of flops in the routed design | `make check-gating`, seventh pass |
-| Mutants caught | 85% overall, 70% in control | 27 of 30, 18 of 20 at 3be1f3c | `.ci/run` |
+| SLVT share | at most 28% of cells | 13.61% of the routed design's cells | `check-slvt`, eighth pass |
+| Flops behind clock gates | at least 85% | 99.22% of flops in the synthesized and the routed design | `check-gating`, eighth pass |
+| Mutants caught | 85% overall, 70% in control | 27 of 30, 18 of 20 | sign-off run on the eighth pass |
 | Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches at 3be1f3c | `.ci/run` |
-| Static IR drop | 2% per rail | not measured by sign-off yet; the flow's own estimate at placement read 1.58% at an input activity of 0.2 | `runs/power_grid.rst` |
-| Idle and partial-load power | 15% and 50% of full load | not yet run on the routed database; 8.6% to 9.4% and 48.9% to 49.0% on clock-tree databases with estimated parasitics | `make check-power` |
-| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops, lengths and inversion as stitched | `make check-scan-flush`, seventh pass |
-| Control outputs known after reset | none unknown | passes on the synthesized netlist | `make check-four-state` |
-| Sign-off | SIGNOFF PASS | not signed off; on the seventh pass's routed database `lock`, `design`, `size`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `antenna`, `power`, `rtl`, `corners`, `parasitics` and `faults` pass; `slack` (setup -28.6 ps at SS, hold -5.7 ps at FF), `electrical` (slew on 313 pins at SS), `drc` and `lvs` (70 shorts) fail; `clocks`, `sdc`, `constrained`, `exceptions`, `ir` and the record had not finished at this commit | `signoff/pending` |
+| Static IR drop | 2% per rail | 0.28% on VDD and 0.27% on VSS at the bench's full load (sign-off) | eighth pass, `runs/power_grid.rst` |
+| Idle and partial-load power | 15% and 50% of full load | 9.91% and 49.28% on the routed, extracted netlist | `check-power`, eighth pass, `runs/power_ratios.rst` |
+| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops | `check-scan-flush`, eighth pass |
+| Control outputs known after reset | none unknown | passes on the synthesized netlist | `check-four-state`, eighth pass |
+| Sign-off | SIGNOFF PASS | not signed off: see below and `signoff/pending` | eighth pass |
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and generated cases; the full-size RTL, frozen at
 91269bc; the self-checking bench with twelve runs, all passing bit for bit; mutants and coverage
-above their bars and in CI; the constraints of both modes; synthesis, floorplan, power grid,
-placement with the stream port registers over their pins, scan stitching, the clock tree with its
-port branches at the mean arrival, and global route without overflow; a routed database and GDS
-of the seventh pass; the project's own checks of floorplan and pins, SLVT share, gating share,
-four-state reset, scan flush and power ratios, each seen to fail on a planted fault under
-`tests/faults/`.
+above their bars and in CI; the constraints of both modes, with the scan ports budgeted in
+`func` too; synthesis, floorplan, power grid, placement with the stream port registers over their
+pins, scan stitching, the clock tree with its port branches at the mean arrival, and global
+route without overflow; a routed database and GDS of the eighth pass; sign-off run in full on
+it. Of sign-off's checks, these pass on the eighth pass: `lock`, `design`, `size`, `bench`,
+`coverage`, `mutants`, `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `placement`,
+`grid`, `macros`, `power`, `ir`, `corners`, `parasitics`, `sdc`, `constrained` and
+`exceptions` (`antenna` has nothing to judge: the kit has no antenna rules). The project's own
+checks of floorplan and pins, SLVT share, gating share, four-state reset, scan flush and power
+ratios pass on it, each seen to fail on a planted fault under `tests/faults/`.
 
 Open, each with its figure in `signoff/pending`:
 
 - Detailed routing does not converge within a working day. Each of the router's passes takes 30
-  to 50 minutes on twelve to fourteen threads, and after three passes 3,100 violations were left,
-  1,106 of them metal spacing on M3. The seventh pass's database was finished after two passes,
-  with 4,188 violations, so the `routing`, `drc`, `lvs` and `antenna` checks cannot pass on it.
-- The rest of the sign-off run on the routed database (`clocks`, `sdc`, `constrained`,
-  `exceptions`, `ir`), `runs/signoff.csv`, and the power ratios on the routed, extracted design.
-- Setup, hold and slew after routing: the routed database has had no repair on extracted
-  parasitics; the ECO stage is meant to do it. The views (`make views`) were
-  written from the routed database but are not checked yet.
-- LVS finds 70 shorts in the GDS, VDD to VSS among them, from the routing violations left.
-- The ECO stage (`make eco`) has run only up to its routing, on a global-route database, where it
-  brought `departed` to 29 ps of the mean arrival. It is not yet part of the chain to GDS.
+  to 45 minutes on fourteen threads at some 30 GB. The eighth pass halved the M3 spacing
+  violations against the power grid's via stacks by halving the M5 straps, and was finished
+  after two passes with 2,692 violations, mostly M3 spacing to the grid (611) and M2 end-of-line
+  rules. `drc` (9 of 12 rule items) and `lvs` (53 shorts, supply nets among them) fail on it.
+- Timing after routing: setup misses by 0.34 ps on one endpoint, hold by up to 6.8 ps at FF on
+  39 endpoints (join buffer registers into their SRAM), slew is over the library's 320 ps on
+  170 pins at SS, ten clock pins are over 60 ps at TT, and four chain-end registers, which the
+  functional scan budgets make port registers, stand up to 62 ps from the mean arrival.
+- The ECO stage (`make eco`), which repairs exactly these on extracted parasitics, is outside the
+  chain: on the eighth pass its repair and placement worked, but its detailed route counted over
+  a million violations in its first pass and was stopped. The cause is not found.
 - The output qualifiers of `s_axis_tready` and `m_axis_tvalid` still take the core reset flop,
   which is not on the port branch (design review DR21).
 - Five mutant survivors that no test of the specification can catch: `gates_closed_n` stuck at 0
@@ -102,12 +105,12 @@ global placement, holds the placed design to the floorplan and scan targets and 
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | sign-off's RTL bench check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/dlp/` |
-| `make cts`, `make route`, `make final` | scan stitching and the clock tree; global and detailed routing; fill, extraction and GDS |
-| `make eco` | the ECO stage on the routed database (not yet part of the chain to GDS) |
+| `make cts`, `make route`, `make final` | scan stitching and the clock tree; global and detailed routing (`DLP_ROUTE_ITERATIONS` sets the router's last pass); fill, extraction and GDS |
+| `make eco` | the ECO stage on the routed database (outside the chain to GDS; `DLP_ECO_ROUTE_ITERATIONS` sets its router's last pass) |
 | `make views` | the hand-off views in `build/dlp/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | every stage, the views, the full sign-off run and the project's own checks |
 | `make check-floorplan`, `check-slvt`, `check-gating`, `check-four-state`, `check-scan-flush`, `check-power` | one own check each |
 
 `build/` is a scratch folder; every result in it is rebuilt from committed files. The flow runs
-every OpenROAD stage on a fixed number of threads, so that runs repeat: eight, and twelve for
-routing and the ECO stage.
+every OpenROAD stage on a fixed number of threads, so that runs repeat: eight, and fourteen for
+detailed routing and the ECO stage.
