@@ -388,6 +388,10 @@ count from the mean clock arrival at the port registers.
    * - ``scan_*``
      - 2 ns
      - ``shift``, a quarter of the period
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - 330 ps
+     - ``func``, from the mean arrival of the chain's clock; the ports carry no data there, and
+       the budget keeps them and the chain ends constrained
    * - every other port in ``shift``
      - 2 ns
      - the tester's quarter-period budget; the functional budgets bind in ``func`` only
