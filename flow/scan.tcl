@@ -320,6 +320,7 @@ proc next_flop {net} {
 }
 
 set visited [dict create]
+file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set buffer [$block findInst scan_in_buffer_$chain]
