@@ -255,6 +255,37 @@ beat 1 antennas 8 to 15. Antenna ``j`` of a beat has I on ``tdata[32j+15:32j]`` 
 
 Symbols leave in the order their first U-plane message arrived.
 
+First beat of a symbol
+~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol's closing beat is the last beat of the message that completes it or, when its time-out
+expires while a message is being received, the last beat of that message, at whose end the symbol
+closes. In the cases below the first beat of the symbol leaves a fixed number of cycles after its
+closing beat, counted between the two transfers. ``k`` is the number of REs whose last bit is in the
+closing beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Case
+     - Cycles
+   * - The message completes the symbol, and no other symbol is held
+     - 57 + k
+   * - Two symbols are opened one after the other in an empty block, and the time-outs of both
+       expire while a one-section U-plane message of a third symbol, which finds no free half, is
+       received. The older symbol holds REs of a layer short of the range's end.
+     - 57 + k
+   * - As above, but every layer of the older symbol that holds REs has reached the range's end
+     - 55 + k
+
+These times hold with four MACs, when ``m_axis_tready`` stays high and no input beat arrives from the
+closing beat until the first beat has left, and when the closing beat follows the beat before it by
+at least 128 cycles, so that every earlier RE has been stored. Of the 57 + k cycles, 11 + k pass until
+the join buffer hands the symbol to the reader, 17 in the reader's preparation of its first RE, and 29
+from the join-buffer read of that RE to its first beat, of which 14 run to the output-window write of
+its first antennas. In the last case no open word is left to write, which saves two cycles.
+
 Register ring
 -------------
 

@@ -50,6 +50,7 @@ OP_READY_MODE = 0x09
 OP_WAIT_CYCLES = 0x0A
 OP_RING_GLITCH = 0x0B
 OP_RING_FIRST = 0x0C
+OP_FIRST_BEAT = 0x0D
 OP_END = 0x0F
 
 # EXPECT KINDS
@@ -316,6 +317,8 @@ class DlpModel:
             self.ring_busy()
         elif opcode == OP_RING_FIRST:
             self.ring_first(word)
+        elif opcode == OP_FIRST_BEAT:
+            pass                      # timed by the testbench
         elif opcode == OP_WAIT_OUT:
             self.wait_out(field)
         elif opcode == OP_CORE_RESET:

@@ -21,6 +21,10 @@
 #   changes.
 # - The command after CORE_RESET starts in the first clk cycle after rst_n rises, so a BEAT
 #   there is offered while s_axis_tready is still low.
+# - FIRST_BEAT (0x0D) carries in [31:0] the cycles from the transfer of the last beat of the next
+#   message to the transfer of a symbol's first beat, which must be the next beat on m_axis. It is
+#   sent only where the interface specification fixes that time, and the case then sends nothing
+#   and keeps m_axis_tready high until that beat has left.
 # - In expect.hex a BEAT has kind [271:265] = 0 and tlast at [264], so the byte [271:264]
 #   reads 0x00, or 0x01 on the last beat of a symbol. PHASE_END is 0x02 and END is 0x0F.
 
@@ -41,6 +45,12 @@ VALID = 1 << 16
 # Layers 0 and 1, and layers 2 and 3, differ in every eAxC bit
 EAXC = [0xA5C3, 0x5A3C, 0xF00F, 0x0FF0]
 
+# FIRST BEAT OF A SYMBOL
+FIRST_BEAT_CYCLES = 57        # from the closing beat, plus one for each RE that the beat completes
+FIRST_BEAT_CYCLES_FLUSHED = 55  # the same for a timed-out symbol with no open word left to write
+CLOSING_PAUSE = 200           # idle cycles before a closing beat, above the specification's 128
+FIRST_BEAT_WAIT = 200         # idle cycles after a closing beat, until the first beat has left
+
 
 # MESSAGE ENCODER
 
@@ -60,6 +70,14 @@ def section_header(section_id, start_prb, num_prb, word=0):
     field = (section_id << 12) | start_prb
     return [field >> 16, (field >> 8) & 0xFF, field & 0xFF, num_prb,
             word >> 8, word & 0xFF, 0, 0]
+
+
+def closing_res(section):
+    """REs whose last bit is in the last beat of a U-plane section's payload."""
+    bits = 2 * section.width
+    res = dm.RE_PER_PRB * section.num_prb
+    beats = -(-res * bits // 64)
+    return res - 64 * (beats - 1) // bits
 
 
 def pad_beats(data):
@@ -264,6 +282,9 @@ class Stim:
             self.ring_writes += 1
         self.add((dm.OP_RING_FIRST << 120) | mode | (cmd << 46) | (hop << 40) | (address << 32)
                  | data)
+
+    def first_beat(self, cycles):
+        self.add((dm.OP_FIRST_BEAT << 120) | cycles)
 
     def ring_glitch(self, cycles):
         self.add((dm.OP_RING_GLITCH << 120) | cycles)
@@ -716,9 +737,79 @@ def case_ahead():
     send_symbol(stim, slot, layouts, 6, [3])
     send_symbol(stim, slot, layouts, 7, [1, 2, 3])
     stim.wait_out()
-    stim.read_errors({"NO_HALF": 2, "TIMEOUT": 1})
+    first_beats(stim, rng)
+    timeouts_behind_dropped_message(stim, rng, (0, 5, 1), older_prbs=2)
+    timeouts_behind_dropped_message(stim, rng, (0, 6, 0), older_prbs=4)
+    stim.read_errors({"NO_HALF": 4, "TIMEOUT": 5})
     stim.end()
     return stim
+
+
+def first_beats(stim, rng):
+    """Four symbols, each alone in the block when its last message arrives after a pause.
+
+    Each symbol opens while the one before it is read out, so the symbols take the two halves in
+    turn. The closing sections have widths 4, 1, 3 and 2, so their last beats complete 4, 12, 2
+    and 12 REs.
+    """
+    prb_count = 4
+    stim.configure(EAXC, prb_count=prb_count, timeout=256)
+    slot = Slot(0, 5, 0, rng)
+    beams = {beam: (5, random_mantissas(rng)) for beam in range(1, 5)}
+    widths = [4, 1, 3, 2]
+    loaded = set()
+    layouts = []
+    for layer in range(4):
+        layout = [(1, 0, prb_count - 1, 4, layer + 1, random_modulation(rng)),
+                  (2, prb_count - 1, 1, widths[layer], (layer + 1) % 4 + 1, random_modulation(rng))]
+        layouts.append((EAXC[layer], layout))
+        send_control(stim, slot, EAXC[layer], layout, beams, loaded)
+    read_out = dm.CYCLES_PER_RE * dm.RE_PER_PRB * prb_count + dm.RELEASE_MARGIN + 200
+
+    for symbol in range(4):
+        for layer in range(4):
+            eaxc, layout = layouts[layer]
+            runs = [entry[:3] for entry in layout[:1 if layer == symbol else 2]]
+            stim.send(layer_layout(slot, eaxc, runs, symbol))
+        if symbol:
+            stim.wait(read_out)
+        eaxc, layout = layouts[symbol]
+        section = slot.section(eaxc, *layout[1][:3])
+        message = slot.data(eaxc, symbol, [section])
+        stim.first_beat(FIRST_BEAT_CYCLES + closing_res(section))
+        stim.send(message, {len(message.beats) - 1: CLOSING_PAUSE})
+        stim.wait(FIRST_BEAT_WAIT)
+    stim.wait_out()
+
+
+def timeouts_behind_dropped_message(stim, rng, slot_key, older_prbs):
+    """Two symbols open in the empty block, one layer each, and both time out while a third
+    symbol's message, which finds no free half, pauses before its last beat. They close at the end
+    of that message, and the older one's first beat is timed from its last beat. The older one
+    holds older_prbs of layer 0, and with all four of them no open word is left to write.
+    """
+    timeout = 5
+    prb_count = 4
+    stim.configure(EAXC, prb_count=prb_count, timeout=timeout)
+    slot = Slot(*slot_key, rng)
+    beams = {beam: (5, random_mantissas(rng)) for beam in range(1, 5)}
+    loaded = set()
+    for layer, width in ((0, 4), (1, 2), (3, 4)):
+        layout = [(1, 0, prb_count, width, layer + 1, random_modulation(rng))]
+        send_control(stim, slot, EAXC[layer], layout, beams, loaded)
+    stim.send(slot.data(EAXC[0], 0, [slot.section(EAXC[0], 1, 0, older_prbs)]))
+    stim.send(slot.data(EAXC[3], 1, [slot.section(EAXC[3], 1, 0, 2)]))
+
+    # The model places a time-out only in a long idle stretch, so it does not see this message.
+    # It takes no half and counts one NO_HALF, and both time-outs run out in its pause.
+    section = slot.section(EAXC[1], 1, 0, prb_count)
+    message = slot.data(EAXC[1], 2, [section])
+    cycles = FIRST_BEAT_CYCLES_FLUSHED if older_prbs == prb_count else FIRST_BEAT_CYCLES
+    stim.first_beat(cycles + closing_res(section))
+    stim.send(message, {len(message.beats) - 1: 16 * timeout + CLOSING_PAUSE}, modelled=False)
+    stim.model.count(dm.NO_HALF)
+    stim.gap(16 * timeout + dm.TIMEOUT_MARGIN + 100)
+    stim.wait_out()
 
 
 def standard_layouts(stim, slot, rng, beams, prb_count, widths=(4, 3, 2, 4)):

@@ -226,6 +226,19 @@ def test_section_cut_at_its_header():
     assert stim.model.halves[0].state == "ready"
 
 
+def test_res_completed_by_the_last_beat():
+    def res(width, num_prb):
+        return gc.closing_res(gc.USection(1, 0, num_prb, width, []))
+    assert res(4, 1) == 4
+    assert res(1, 1) == 12
+    assert res(2, 1) == 12
+    assert res(3, 1) == 2
+    assert res(1, 5) == 28
+    assert res(3, 7) == 10
+    assert res(2, 4) == 16
+    assert res(4, 5) == 4
+
+
 # RACE DETECTION
 
 def test_short_gap_leaves_half_unreleased():

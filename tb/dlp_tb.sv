@@ -18,6 +18,7 @@ module dlp_tb;
   localparam logic [7:0] OP_WAIT_CYCLES = 8'h0A;
   localparam logic [7:0] OP_RING_GLITCH = 8'h0B;
   localparam logic [7:0] OP_RING_FIRST = 8'h0C;
+  localparam logic [7:0] OP_FIRST_BEAT = 8'h0D;
   localparam logic [7:0] OP_END = 8'h0F;
 
   // Kinds 00 and 01 are beats, with tlast in bit 0 of the kind
@@ -159,6 +160,13 @@ module dlp_tb;
   bit held_since_reset = 1'b0;                // some beat was held back since the last core reset
   int unsigned release_cycles = 0;            // clk cycles since rst_n rose
 
+  // First beat after a closing beat
+  int unsigned first_beat_requests = 0;       // written by the command process
+  int unsigned first_beat_latency = 0;
+  int unsigned first_beats_armed = 0;
+  bit first_beat_due = 1'b0;
+  int unsigned first_beat_start = 0;          // core_cycle of the closing beat
+
   // Ring monitor
   int unsigned ring_cycle = 0;
   int unsigned ring_records = 0;
@@ -183,6 +191,7 @@ module dlp_tb;
   int unsigned reset_port_errors = 0;
   int unsigned unknown_errors = 0;
   int unsigned ring_port_errors = 0;
+  int unsigned latency_errors = 0;
   int unsigned watchdog_errors = 0;
   int unsigned ring_notes = 0;
 
@@ -213,7 +222,7 @@ module dlp_tb;
   function automatic int unsigned error_total();
     return setup_errors + command_errors + ring_errors + beat_mismatches + extra_beats
            + stability_errors + cadence_errors + reset_port_errors + unknown_errors
-           + ring_port_errors + watchdog_errors;
+           + ring_port_errors + latency_errors + watchdog_errors;
   endfunction
 
   task automatic finish_run();
@@ -224,9 +233,9 @@ module dlp_tb;
     total = error_total();
     $display("dlp_tb: %0d beats received, %0d expected, %0d mismatched, %0d extra",
              beats_received, expected_beats, beat_mismatches, extra_beats);
-    $display("dlp_tb: errors: setup %0d, command %0d, ring %0d, ring port %0d, stability %0d, cadence %0d, reset %0d, unknown %0d, watchdog %0d",
+    $display("dlp_tb: errors: setup %0d, command %0d, ring %0d, ring port %0d, stability %0d, cadence %0d, latency %0d, reset %0d, unknown %0d, watchdog %0d",
              setup_errors, command_errors, ring_errors, ring_port_errors, stability_errors,
-             cadence_errors, reset_port_errors, unknown_errors, watchdog_errors);
+             cadence_errors, latency_errors, reset_port_errors, unknown_errors, watchdog_errors);
     if (ring_notes != 0) begin
       $display("dlp_tb: %0d cut-short ring packets were partly forwarded", ring_notes);
     end
@@ -305,6 +314,7 @@ module dlp_tb;
         OP_RING_PASS: budget = budget + 1000;
         OP_RING_GLITCH: budget = budget + 1000;
         OP_RING_FIRST: budget = budget + 1000;
+        OP_FIRST_BEAT: budget = budget + 0;
         OP_WAIT_OUT: budget = budget + 0;
         OP_CORE_RESET: begin
           budget = budget + longint'(stimulus[i][31:0]) + 64;
@@ -650,6 +660,10 @@ module dlp_tb;
       $display("dlp_tb: COMMAND ERROR: END reached at expected word %0d, which is not END", expected_index);
     end
     wait_core_cycles(TAIL_CYCLES);
+    if (first_beats_armed != first_beat_requests || first_beat_due) begin
+      command_errors = command_errors + 1;
+      $display("dlp_tb: COMMAND ERROR: %0d of %0d timed first beats were seen", first_beats_armed - first_beat_due, first_beat_requests);
+    end
     drain_ring_records();
     if (record_open) ring_error("ring_out still busy at the end");
     finish_run();
@@ -674,6 +688,10 @@ module dlp_tb;
           else ring_pass(word, 1'b1);
         end
         OP_RING_GLITCH: ring_glitch({24'd0, word[7:0]});
+        OP_FIRST_BEAT: begin
+          first_beat_latency = word[31:0];
+          first_beat_requests = first_beat_requests + 1;
+        end
         OP_WAIT_OUT: wait (expected_index >= word[31:0]);
         OP_CORE_RESET: core_reset(word[31:0]);
         OP_RING_RESET: ring_reset(word[31:0]);
@@ -791,6 +809,30 @@ module dlp_tb;
     ready_since_re = 1'b1;
   endtask
 
+  // A symbol's first beat leaves a fixed number of cycles after its closing beat, the last beat
+  // of the message that closes it, when nothing else is sent or held in between.
+  task automatic latency_error(input string message);
+    latency_errors = latency_errors + 1;
+    first_beat_due = 1'b0;
+    if (latency_errors <= REPORT_LIMIT) begin
+      $display("dlp_tb: LATENCY ERROR at cycle %0d: %s", core_cycle, message);
+    end
+  endtask
+
+  task automatic check_first_beat();
+    int unsigned latency;
+    latency = core_cycle - first_beat_start;
+    if (!m_axis_tuser[7] || m_axis_tuser[6]) begin
+      latency_error($sformatf("the beat %0d cycles after the closing beat is not a symbol's first beat (tuser %02h)",
+                              latency, m_axis_tuser));
+    end
+    else if (latency != first_beat_latency) begin
+      latency_error($sformatf("first beat of symbol %0d left %0d cycles after its closing beat (expected %0d)",
+                              m_axis_tuser[5:0], latency, first_beat_latency));
+    end
+    first_beat_due = 1'b0;
+  endtask
+
   // A core reset ends the phase: the beats not yet received are no longer expected
   task automatic cut_phase();
     while (expected[expected_index][271:265] == 7'd0) expected_index = expected_index + 1;
@@ -807,10 +849,20 @@ module dlp_tb;
     transfer = m_axis_tvalid === 1'b1 && m_axis_tready;
 
     // Input transfers
-    if (s_axis_tvalid && s_axis_tready === 1'b1) beats_sent = beats_sent + 1;
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      beats_sent = beats_sent + 1;
+      if (first_beat_due) latency_error("an input beat arrived before the timed first beat");
+      if (s_axis_tlast && first_beats_armed != first_beat_requests) begin
+        first_beats_armed = first_beats_armed + 1;
+        first_beat_due = 1'b1;
+        first_beat_start = core_cycle;
+      end
+    end
 
     // Output beats
     if (!m_axis_tready) ready_since_re = 1'b0;
+    if (first_beat_due && (!m_axis_tready || !rst_n)) latency_error("m_axis_tready or rst_n fell before the timed first beat");
+    if (transfer && first_beat_due) check_first_beat();
     if (transfer) check_beat();
     if (cut_requests != cuts_done && !rst_n) cut_phase();
     if (!rst_n) begin
