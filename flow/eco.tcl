@@ -110,25 +110,154 @@ proc delay_early_registers {block registers limit} {
 # A null ECO (DLP_ECO_NULL=1) makes no edit, so that its route shows what the incremental
 # steps alone do to the routed database.
 set null_eco [expr {[info exists ::env(DLP_ECO_NULL)] && $::env(DLP_ECO_NULL)}]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set port_regs [concat [port_path_registers] [scan_port_registers]]
-port_arrival_report $port_regs
-if {!$null_eco} {
-  balance_port_registers $block $port_regs 30.0
-  delay_early_registers $block $port_regs 30.0
-  port_arrival_report $port_regs
-}
 
-# REPAIR ON EXTRACTED PARASITICS
+# EXTRACTED PARASITICS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_eco_before.spef
-read_spef -corner slow $build/6_2_eco_before.spef
-read_spef -corner fast $build/6_2_eco_before.spef
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef -corner slow $::build/$name.spef
+  read_spef -corner fast $::build/$name.spef
+}
+extract_and_read 6_2_eco_before
 timing_summary extracted
+port_arrival_report $port_regs
+
+proc port_offsets {registers} {
+  source /opt/signoff/sdc.tcl
+  set offsets [dict create]
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    foreach register $registers {
+      dict set offsets $register $corner [expr {[dict get [pin_arrivals $register/CLK] $corner] - $mean}]
+    }
+  }
+  return $offsets
+}
+set extracted_offsets [port_offsets $port_regs]
+
+# PORT REGISTERS
+# Clock edits are judged on placement estimates, since an edited net has no wires until it is
+# routed again. On the ninth pass the estimates put port registers up to 12 ps away from their
+# extracted offsets from the mean, so each register's offset carries that difference.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set estimated_offsets [port_offsets $port_regs]
+set port_offset_correction [dict create]
+foreach register $port_regs {
+  foreach corner {slow fast} {
+    dict set port_offset_correction $register $corner \
+      [expr {[dict get $extracted_offsets $register $corner] - [dict get $estimated_offsets $register $corner]}]
+  }
+}
+
+proc mean_port_offset {registers means} {
+  set error 0.0
+  foreach corner {slow fast} {
+    set total 0.0
+    foreach register $registers {
+      set total [expr {$total + [dict get [pin_arrivals $register/CLK] $corner]}]
+      if {[dict exists $::port_offset_correction $register $corner]} {
+        set total [expr {$total + [dict get $::port_offset_correction $register $corner]}]
+      }
+    }
+    set error [expr {max($error, abs($total / [llength $registers] - [dict get $means $corner]))}]
+  }
+  return $error
+}
+
+# A register that no net of its own clock path brings to the mean, such as the three at the
+# east end of the south edge on the ninth pass (57 ps late behind 150 um of clock wire), joins
+# the clock net of a port register near it that is on the mean, and takes that register's
+# correction. Buffers left without a load are removed.
+proc join_port_leaves {block registers limit} {
+  source /opt/signoff/sdc.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  set settled {}
+  foreach register $registers {
+    if {[mean_port_offset [list $register] $means] <= $limit / 2} {
+      lappend settled $register
+    }
+  }
+  foreach register $registers {
+    set before [mean_port_offset [list $register] $means]
+    if {$before <= $limit} {
+      continue
+    }
+    set inst [$block findInst $register]
+    set pin [clock_pin_of $inst]
+    set current [$pin getNet]
+    lassign [$inst getLocation] x y
+    set donors {}
+    foreach donor $settled {
+      set other [$block findInst $donor]
+      if {[[clock_pin_of $other] getNet] eq $current} {
+        continue
+      }
+      lassign [$other getLocation] dx dy
+      lappend donors [list [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}] $donor]
+    }
+    set correction [dict get $::port_offset_correction $register]
+    set joined ""
+    foreach candidate [lrange [lsort -real -index 0 $donors] 0 2] {
+      lassign $candidate distance donor
+      if {$distance > 40.0} {
+        break
+      }
+      set net [[clock_pin_of [$block findInst $donor]] getNet]
+      $pin disconnect
+      $pin connect $net
+      dict set ::port_offset_correction $register [dict get $::port_offset_correction $donor]
+      estimate_parasitics -placement
+      set after [mean_port_offset [list $register] $means]
+      if {$after < $before && $after <= $limit && [mean_port_offset [list $donor] $means] <= $limit} {
+        set joined $donor
+        puts [format "port register %s: from %.1f to %.1f ps off the mean on the clock net of %s, %.1f um away" \
+          $register $before $after $donor $distance]
+        break
+      }
+      $pin disconnect
+      $pin connect $current
+      dict set ::port_offset_correction $register $correction
+      estimate_parasitics -placement
+    }
+    if {$joined eq ""} {
+      puts [format "port register %s: %.1f ps off the mean, no clock net near it on the mean" $register $before]
+      continue
+    }
+    set net $current
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set upper [[clock_pin_of $cell] getNet]
+      puts "port register $register: [$cell getName] removed without a load"
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      set net $upper
+    }
+    estimate_parasitics -placement
+  }
+}
+
+port_arrival_report $port_regs
+if {!$null_eco} {
+  balance_port_registers $block $port_regs 30.0
+  join_port_leaves $block $port_regs 30.0
+  delay_early_registers $block $port_regs 30.0
+  port_arrival_report $port_regs
+}
+set port_offset_correction [dict create]
+
+# REPAIR ON EXTRACTED PARASITICS
+extract_and_read 6_2_eco_ports
+timing_summary ports
 
 # CLOCK PIN SLEW
 # Sign-off holds clock pins to 60 ps at TT. On the seventh pass 22 were over, up to 94 ps, at
@@ -141,6 +270,10 @@ timing_summary extracted
 set clock_buffer_steps {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL}
 set clock_edited [dict create]
+set port_names [dict create]
+foreach register $port_regs {
+  dict set port_names $register 1
+}
 for {set round 0} {$round < ($null_eco ? 0 : 5)} {incr round} {
   set over [dict create]
   set worst {}
@@ -184,6 +317,19 @@ for {set round 0} {$round < ($null_eco ? 0 : 5)} {incr round} {
       puts "eco: clock driver $name ($master) left"
       continue
     }
+    # A copy at the far pins of a long net made the ninth pass's three east port registers
+    # 85 ps late, so port registers stay on their driver.
+    set kept {}
+    foreach iterm $pins {
+      if {![dict exists $port_names [[$iterm getInst] getName]]} {
+        lappend kept $iterm
+      }
+    }
+    set pins $kept
+    if {![llength $pins]} {
+      puts "eco: clock driver $name ($master) left, its pins over are on port registers"
+      continue
+    }
     set x 0
     set y 0
     foreach iterm $pins {
@@ -212,10 +358,7 @@ global_connect
 # The edits leave the parasitics estimator with nets marked stale, which stops repair with
 # EST-0104. A placement estimate clears them, and the wires are extracted again.
 estimate_parasitics -placement
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_eco_clock.spef
-read_spef -corner slow $build/6_2_eco_clock.spef
-read_spef -corner fast $build/6_2_eco_clock.spef
+extract_and_read 6_2_eco_clock
 timing_summary clock_slew
 scan_repair_constraints
 
@@ -226,14 +369,41 @@ foreach term [$block getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
+
+# The cells on nets that the clock edits changed are left as they are by timing repair. The
+# global routes of those nets miss the moved pins, and in a trial on the ninth pass a register
+# resized by repair stopped the session with GRT-0703. Slew repair must see them free, since it
+# stops with RSZ-3006 when it cannot buffer in front of such a load.
+set kept_cells {}
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      lappend kept_cells $inst
+    }
+  }
+}
+
+proc repair_step {args} {
+  if {[catch {{*}$args} message]} {
+    puts "eco: [lrange $args 0 1] stopped: $message"
+  }
+}
 # Slew first: the seventh pass's routed database had 313 pins over the library's 320 ps at
 # SS with nothing repaired after routing.
 if {!$null_eco} {
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
+  repair_step repair_design -slew_margin 20 -cap_margin 10
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+puts "eco: [llength $kept_cells] cells on edited clock nets kept out of timing repair"
+if {!$null_eco} {
+  repair_step repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_step repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 }
 unset_dont_touch [get_nets $port_nets]
 
@@ -241,7 +411,10 @@ unset_dont_touch [get_nets $port_nets]
 # repaired once more in the functional mode.
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 if {!$null_eco} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_step repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
 }
 
 # Only the new and resized cells move. A resized cell kept its name, so it is told apart by
@@ -331,9 +504,6 @@ detailed_route -output_drc $report/6_2_eco_drc.rpt -droute_end_iter $iterations 
 write_db $build/6_2_eco.odb
 
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_eco.spef
-read_spef -corner slow $build/6_2_eco.spef
-read_spef -corner fast $build/6_2_eco.spef
+extract_and_read 6_2_eco
 timing_summary eco
 port_arrival_report $port_regs
