@@ -32,10 +32,10 @@ early: place
 
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, then the command and the project's own checks.
-# Every check runs even when another fails.
+# Every check runs even when another fails. The run records its figures in runs/signoff.csv.
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(DLP_BUILD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(DLP_BUILD) --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) check-gating || status=1; \
