@@ -13,8 +13,9 @@
 #   cycles per half, counted from the later of the idle start and the half's time-out.
 # - A committed set, and the reset set after a ring reset, reach the core after 400 idle
 #   cycles. ERRORS registers follow the core counters after 500 idle cycles.
-# - A core reset clears every core table, half and counter. The phase's beats stop at an
-#   unknown point, so the expected list holds every beat that could still come out.
+# - A core reset clears every core table, half and counter, and the message that it cuts is
+#   lost. The phase's beats stop at an unknown point, so the expected list holds every beat
+#   that could still come out. A ring packet that the reset falls into takes effect after it.
 # A case that would depend on a race (a half that may or may not have been released, a row
 # rewritten while a closed half still reads it) raises CaseError.
 
@@ -301,7 +302,7 @@ class DlpModel:
                 self.pending = []
                 self.message(beats)
             return
-        if self.pending and opcode != OP_GAP:
+        if self.pending and opcode not in (OP_GAP, OP_CORE_RESET):
             raise CaseError("command 0x%02x inside a message" % opcode)
         field = word & 0xFFFFFFFF
         address = (word >> 32) & 0xFF
@@ -323,6 +324,8 @@ class DlpModel:
             self.wait_out(field)
         elif opcode == OP_CORE_RESET:
             self.core_reset(field)
+            if address:
+                self.ring_packet((word >> 40) & ((1 << 48) - 1))
         elif opcode == OP_RING_RESET:
             self.ring_reset(field)
         elif opcode == OP_READY_MODE:
@@ -383,6 +386,15 @@ class DlpModel:
         else:
             self.ring_busy()
 
+    def ring_packet(self, packet):
+        """A packet sent as RING_PASS: only a write with hop 0 changes a register."""
+        cmd = packet >> 46
+        hop = (packet >> 40) & 0x3F
+        if cmd == 0 and hop == 0:
+            self.ring_write((packet >> 32) & 0xFF, packet & 0xFFFFFFFF)
+        else:
+            self.ring_busy()
+
     def ring_read(self, address):
         if address == REG_ID:
             return ID_VALUE
@@ -409,6 +421,7 @@ class DlpModel:
     # RESETS
 
     def core_reset(self, cycles):
+        self.pending = []
         self.flush_phase()
         self.expect.append((KIND_PHASE_END, 0, 0, 0))
         self.core_reset_state()

@@ -20,7 +20,11 @@
 #   nothing may leave ring_out up to 16 ring_clk cycles after its last byte, and no register
 #   changes.
 # - The command after CORE_RESET starts in the first clk cycle after rst_n rises, so a BEAT
-#   there is offered while s_axis_tready is still low.
+#   there is offered while s_axis_tready is still low. A CORE_RESET may cut a message, whose
+#   remaining beats can follow it.
+# - CORE_RESET with [39:32] = k, 1 to 6, carries a ring packet in [87:40], sent and checked as for
+#   RING_PASS. rst_n falls in the clk cycle after byte k of the packet is driven and rises [31:0]
+#   clk cycles later, after the packet's reply has left ring_out.
 # - FIRST_BEAT (0x0D) carries in [31:0] the cycles from the transfer of the last beat of the next
 #   message to the transfer of a symbol's first beat, which must be the next beat on m_axis. It is
 #   sent only where the interface specification fixes that time, and the case then sends nothing
@@ -242,11 +246,13 @@ class Stim:
         if modelled:
             self.model.step(word)
 
-    def send(self, message, gaps=None, modelled=True):
+    def send(self, message, gaps=None, modelled=True, first=0, stop=None):
         """With modelled False the model never sees the message, and the case must make its
-        effect on the outputs the same as the model's."""
+        effect on the outputs the same as the model's. first and stop send part of the beats."""
         count = len(message.beats)
-        for index, data in enumerate(message.beats):
+        stop = count if stop is None else stop
+        for index in range(first, stop):
+            data = message.beats[index]
             if gaps and index and gaps.get(index):
                 self.add((dm.OP_GAP << 120) | gaps[index], modelled)
             last = index == count - 1
@@ -297,6 +303,13 @@ class Stim:
 
     def core_reset(self, cycles):
         self.add((dm.OP_CORE_RESET << 120) | cycles)
+
+    def core_reset_in_packet(self, cycles, byte, cmd, hop, address, data):
+        """Core reset that falls after the given byte of a ring packet, which is sent as RING_PASS."""
+        if cmd == 0 and hop == 0:
+            self.ring_writes += 1
+        packet = (cmd << 46) | (hop << 40) | (address << 32) | data
+        self.add((dm.OP_CORE_RESET << 120) | (packet << 40) | (byte << 32) | cycles)
 
     def ring_reset(self, cycles):
         self.ring_writes = 0
@@ -926,6 +939,86 @@ def case_resets():
 
     # the reset drops the symbol that is still filling
     stim.core_reset(40)
+
+    # core reset in the middle of a U-plane message, with the other layers of its symbol stored
+    stim.configure(EAXC, **settings)
+    slot_e = Slot(3, 2, 0, rng)
+    layouts = standard_layouts(stim, slot_e, rng, beams, settings["prb_count"])
+    send_symbol(stim, slot_e, layouts, 0)
+    stim.send(data_message(0x0077, slot_e.key, 1, []))
+    stim.wait_out()
+    stim.read_errors({"UNKNOWN_EAXC": 1})
+    send_symbol(stim, slot_e, layouts, 1, [1, 2, 3])
+    eaxc, layout = layouts[0]
+    message = layer_layout(slot_e, eaxc, [entry[:3] for entry in layout], 1)
+    cut = 7
+    assert len(message.beats) > cut + 1 and message.beats[cut][0] >> 4 != 1
+    stim.send(message, stop=cut)
+    stim.core_reset(40)
+
+    # the rest of the message is offered in the first cycle after the reset and is dropped
+    # How the rest of a cut message is counted is left open, so UNKNOWN_MSG is not checked here.
+    stim.send(message, first=cut)
+    stim.wait(dm.ERRORS_SETTLE)
+    stim.ring_read(dm.REG_ERRORS_0, mask=0xFFFFFF00)
+    stim.ring_read(dm.REG_ERRORS_1)
+    layouts = standard_layouts(stim, slot_e, rng, beams, settings["prb_count"])
+    send_symbol(stim, slot_e, layouts, 1)
+    stim.wait_out()
+
+    # core reset while a ring write passes the node and a symbol is leaving
+    send_symbol(stim, slot_e, layouts, 2)
+    stim.wait(120)
+    stim.core_reset_in_packet(300, 2, 0, 0, dm.REG_ANT_ENABLE, 0x0FFF)
+
+    # a C-plane beat in the first cycle after the reset starts a slot on the set held before it
+    slot_f = Slot(3, 2, 1, rng)
+    layouts = standard_layouts(stim, slot_f, rng, beams, settings["prb_count"])
+    send_symbol(stim, slot_f, layouts, 0)
+    stim.wait_out()
+    stim.ring_read(dm.REG_ANT_ENABLE, 0x0FFF)
+
+    # core reset while a commit passes the node, with a symbol filling
+    send_symbol(stim, slot_f, layouts, 1, [0, 1])
+    stim.core_reset_in_packet(300, 2, 0, 0, dm.REG_COMMIT, 1)
+
+    # the committed set reaches the core after the reset
+    stim.send(bad_revision(slot_f.key, 2))
+    stim.wait(dm.CONFIG_SETTLE)
+    stim.ring_read(dm.REG_STATUS, 1)
+    slot_g = Slot(3, 3, 0, rng)
+    layouts = standard_layouts(stim, slot_g, rng, beams, settings["prb_count"])
+    send_symbol(stim, slot_g, layouts, 0)
+    stim.wait_out()
+    stim.read_errors({"UNKNOWN_MSG": 1})
+
+    # core reset while m_axis_tready is held low and the output window holds two symbols
+    stim.ready_mode(2)
+    send_symbol(stim, slot_g, layouts, 1)
+    send_symbol(stim, slot_g, layouts, 2)
+    stim.wait(3000)
+    stim.core_reset(40)
+
+    # m_axis_tready rises and a beat is offered in the first cycle after the reset
+    stim.ready_mode(0)
+    slot_h = Slot(3, 3, 1, rng)
+    layouts = standard_layouts(stim, slot_h, rng, beams, settings["prb_count"])
+    send_symbol(stim, slot_h, layouts, 0)
+    stim.wait_out()
+
+    # as above, with m_axis_tready still low long after the reset, so a held beat would show
+    stim.ready_mode(2)
+    send_symbol(stim, slot_h, layouts, 1)
+    send_symbol(stim, slot_h, layouts, 2)
+    stim.wait(3000)
+    stim.core_reset(40)
+    slot_i = Slot(3, 4, 0, rng)
+    layouts = standard_layouts(stim, slot_i, rng, beams, settings["prb_count"])
+    stim.wait(200)
+    stim.ready_mode(0)
+    send_symbol(stim, slot_i, layouts, 0)
+    stim.wait_out()
+    stim.read_errors({})
     stim.end()
     return stim
 

@@ -239,6 +239,38 @@ def test_res_completed_by_the_last_beat():
     assert res(4, 5) == 4
 
 
+# RESETS
+
+def test_core_reset_drops_a_cut_message():
+    stim = gc.Stim("unit")
+    stim.configure([0x0010, None, None, None], prb_count=2)
+    slot = gc.Slot(0, 0, 0, None)
+    stim.send(slot.control(0x0010, 4, [gc.CSection(1, 0, 2, 3, (4, [(1, 1)] * 16))]))
+    message = slot.data(0x0010, 0, [gc.USection(1, 0, 2, 4, [(1, 2)] * 24)])
+    stim.send(message, stop=3)
+    stim.core_reset(40)
+    assert stim.model.pending == []
+    assert stim.model.halves == []
+    assert stim.model.parities[0].slot_key is None
+    stim.send(message, first=3)
+    assert stim.model.counters[dm.UNKNOWN_MSG] == 1
+    assert stim.model.halves == []
+
+
+def test_commit_inside_a_core_reset_applies_after_it():
+    stim = gc.Stim("unit")
+    stim.configure([0x0010, None, None, None], prb_count=2)
+    stim.ring_write(dm.REG_ANT_ENABLE, 0x00FF)
+    stim.core_reset_in_packet(300, 2, 0, 0, dm.REG_COMMIT, 1)
+    assert stim.model.latest.ant_enable == 0x00FF
+    slot = gc.Slot(0, 0, 0, None)
+    try:
+        stim.send(slot.control(0x0010, 4, [gc.CSection(1, 0, 2, 3)]))
+    except dm.CaseError:
+        return
+    raise AssertionError("a slot started before the set committed in the reset had settled")
+
+
 # RACE DETECTION
 
 def test_short_gap_leaves_half_unreleased():

@@ -131,6 +131,7 @@ module dlp_tb;
   int unsigned cut_requests = 0;
   int unsigned ring_consumed = 0;
   int unsigned ring_ready_cycle = 0;          // first ring cycle in which a packet is taken
+  int unsigned ring_bytes_driven = 0;
 
   // Output back-pressure
   logic [1:0] ready_mode = 2'd0;
@@ -317,7 +318,7 @@ module dlp_tb;
         OP_FIRST_BEAT: budget = budget + 0;
         OP_WAIT_OUT: budget = budget + 0;
         OP_CORE_RESET: begin
-          budget = budget + longint'(stimulus[i][31:0]) + 64;
+          budget = budget + longint'(stimulus[i][31:0]) + 64 + (stimulus[i][39:32] != 8'd0 ? 1000 : 0);
           core_resets = core_resets + 1;
         end
         OP_RING_RESET: budget = budget + 25 * (longint'(stimulus[i][31:0]) + 8);
@@ -496,6 +497,7 @@ module dlp_tb;
       ring_drive_point();
       ring_in_valid = 1'b1;
       ring_in_data = packet[47 - 8 * i -: 8];
+      ring_bytes_driven = ring_bytes_driven + 1;
     end
     ring_drive_point();
     ring_in_valid = 1'b0;
@@ -616,6 +618,40 @@ module dlp_tb;
     end
   endtask
 
+  // The core reset falls in the clk cycle after byte [39:32] of the ring packet in [87:40] has been
+  // driven, and rises [31:0] clk cycles later. The packet is checked as for RING_PASS, and its reply
+  // must have left the node before the core reset ends.
+  task automatic core_reset_in_packet(input logic [127:0] word);
+    int unsigned first_byte;
+    int unsigned first_record;
+    if (word[39:32] > 8'd6) begin
+      command_errors = command_errors + 1;
+      $display("dlp_tb: COMMAND ERROR: CORE_RESET %0d falls after byte %0d of a ring packet", command_index, word[39:32]);
+      return;
+    end
+    first_byte = ring_bytes_driven;
+    first_record = ring_records;
+    fork
+      ring_pass({80'd0, word[87:40]}, 1'b0);
+      begin
+        wait (ring_bytes_driven == first_byte + {24'd0, word[39:32]});
+        explicit_wait = 1'b1;
+        core_drive_point();
+        rst_n = 1'b0;
+        cut_requests = cut_requests + 1;
+        repeat (word[31:0] == 0 ? 1 : word[31:0]) @(posedge clk);
+        if (ring_records == first_record) begin
+          command_errors = command_errors + 1;
+          $display("dlp_tb: COMMAND ERROR: CORE_RESET %0d ended before the reply to ring packet %012h had left",
+                   command_index, word[87:40]);
+        end
+        #(drive_delay_ns);
+        rst_n = 1'b1;
+        explicit_wait = 1'b0;
+      end
+    join
+  endtask
+
   // A cut-short packet is never executed. With a fixed forwarding latency its first bytes
   // may already be on ring_out before the cut is seen, so a burst of its own bytes that is
   // shorter than a packet is tolerated and counted.
@@ -693,7 +729,10 @@ module dlp_tb;
           first_beat_requests = first_beat_requests + 1;
         end
         OP_WAIT_OUT: wait (expected_index >= word[31:0]);
-        OP_CORE_RESET: core_reset(word[31:0]);
+        OP_CORE_RESET: begin
+          if (word[39:32] != 8'd0) core_reset_in_packet(word);
+          else core_reset(word[31:0]);
+        end
         OP_RING_RESET: ring_reset(word[31:0]);
         OP_READY_MODE: begin
           ready_mode = word[1:0];
