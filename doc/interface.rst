@@ -477,6 +477,9 @@ Resets
 ------
 
 A core reset alone clears every core table, half, window slot and counter; messages and REs in flight
-are lost. ``s_axis_tready`` stays low until the core holds a set from the ring again. A ring reset
+are lost. ``s_axis_tready`` stays low until the core holds a set from the ring again. The parser
+starts idle and takes the next beat as beat 0 of a new message. The rest of a message cut by the
+reset is therefore judged by the rules of beats 0 and 1 like any other message. Unless its first two
+beats happen to meet them, it is dropped and counted once as ``UNKNOWN_MSG``. A ring reset
 alone returns every ring register to its reset value; the core keeps its copies, and the reset set
 arrives with the next handshake and applies from the next slot.

@@ -13,9 +13,10 @@
 #   cycles per half, counted from the later of the idle start and the half's time-out.
 # - A committed set, and the reset set after a ring reset, reach the core after 400 idle
 #   cycles. ERRORS registers follow the core counters after 500 idle cycles.
-# - A core reset clears every core table, half and counter, and the message that it cuts is
-#   lost. The phase's beats stop at an unknown point, so the expected list holds every beat
-#   that could still come out. A ring packet that the reset falls into takes effect after it.
+# - A core reset clears every core table, half and counter, and the beats taken of the message
+#   that it cuts are lost. The next beat is beat 0 of a new message. The phase's beats stop at
+#   an unknown point, so the expected list holds every beat that could still come out. A ring
+#   packet that the reset falls into takes effect after it.
 # A case that would depend on a race (a half that may or may not have been released, a row
 # rewritten while a closed half still reads it) raises CaseError.
 

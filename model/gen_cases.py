@@ -956,12 +956,10 @@ def case_resets():
     stim.send(message, stop=cut)
     stim.core_reset(40)
 
-    # the rest of the message is offered in the first cycle after the reset and is dropped
-    # How the rest of a cut message is counted is left open, so UNKNOWN_MSG is not checked here.
+    # the rest of the message is offered in the first cycle after the reset and is taken as a new
+    # message, whose beat 0 breaks the rules, so it is dropped and counted once
     stim.send(message, first=cut)
-    stim.wait(dm.ERRORS_SETTLE)
-    stim.ring_read(dm.REG_ERRORS_0, mask=0xFFFFFF00)
-    stim.ring_read(dm.REG_ERRORS_1)
+    stim.read_errors({"UNKNOWN_MSG": 1})
     layouts = standard_layouts(stim, slot_e, rng, beams, settings["prb_count"])
     send_symbol(stim, slot_e, layouts, 1)
     stim.wait_out()

@@ -257,6 +257,29 @@ def test_core_reset_drops_a_cut_message():
     assert stim.model.halves == []
 
 
+def test_beat_after_a_core_reset_is_beat_0():
+    stim = gc.Stim("unit")
+    stim.configure([0x0010, None, None, None], prb_count=2)
+    slot = gc.Slot(0, 0, 0, None)
+    control = slot.control(0x0010, 4, [gc.CSection(1, 0, 2, 3, (4, [(1, 1)] * 16))])
+    stim.send(control)
+    message = slot.data(0x0010, 0, [gc.USection(1, 0, 2, 4, [(1, 2)] * 24)])
+    last = len(message.beats) - 1
+    stim.send(message, stop=last)
+    stim.core_reset(40)
+
+    # a rest of one beat ends before beat 1
+    stim.send(message, first=last)
+    assert stim.model.counters[dm.UNKNOWN_MSG] == 1
+    assert stim.model.parities[0].slot_key is None
+
+    # the next whole message is taken as usual
+    stim.send(control)
+    assert stim.model.parities[0].slot_key is not None
+    assert len(stim.model.parities[0].sections) == 1
+    assert stim.model.counters == [1, 0, 0, 0, 0, 0, 0, 0]
+
+
 def test_commit_inside_a_core_reset_applies_after_it():
     stim = gc.Stim("unit")
     stim.configure([0x0010, None, None, None], prb_count=2)
