@@ -116,11 +116,15 @@ set port_regs [concat [port_path_registers] [scan_port_registers]]
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
+# The port budgets count from the register clock pin nearest the mean arrival, chosen when the
+# constraints are read, so they are read again on every extraction. Read before it, on the tenth
+# pass, they put setup at +10.7 ps where finishing read -7.5 ps on the same wires.
 proc extract_and_read {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
   read_spef -corner slow $::build/$name.spef
   read_spef -corner fast $::build/$name.spef
+  read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 }
 extract_and_read 6_2_eco_before
 timing_summary extracted
@@ -411,7 +415,7 @@ unset_dont_touch [get_nets $port_nets]
 # repaired once more in the functional mode.
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 if {!$null_eco} {
-  repair_step repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_step repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 foreach inst $kept_cells {
   $inst setDoNotTouch 0
@@ -503,7 +507,6 @@ set iterations [expr {[info exists ::env(DLP_ECO_ROUTE_ITERATIONS)] ? $::env(DLP
 detailed_route -output_drc $report/6_2_eco_drc.rpt -droute_end_iter $iterations -verbose 1
 write_db $build/6_2_eco.odb
 
-read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 extract_and_read 6_2_eco
 timing_summary eco
 port_arrival_report $port_regs

@@ -10,8 +10,11 @@ file mkdir $report
 # Threshold-voltage swaps here, after routing, left the 14 swapped cells of the ninth pass open in
 # the GDS (36 nets that sign-off's layout trace found unconnected), although the kit's LEF pins
 # of the three flavors are the same. The setup residue is repaired before routing instead.
+# The constraints are read again after the wires, since the port budgets count from the clock
+# pin nearest the mean arrival at the time they are read.
 read_spef -corner slow $build/6_2_eco.spef
 read_spef -corner fast $build/6_2_eco.spef
+read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 timing_summary routed
 
 # FILL
@@ -40,6 +43,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 timing_summary final
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} > $report/6_final_setup.rpt

@@ -92,8 +92,12 @@ foreach {left right} $join_buffers {
 set join_east $x
 set join_south [expr {$north - [height [lindex $join_buffers 0]]}]
 
-# Section table: on the west edge under the join-buffer row, pins east.
-set section_south [expr {$join_south - [height $section_table]}]
+# Section table: on the west edge under the join-buffer row, pins east. The join buffer's lowest
+# pin lies 48 nm above its bottom edge, so flush against the table it stood closer to the table's
+# M4 obstruction than M4 spacing allows, the one marker that the tenth pass's ECO route could
+# not clear. A gap of 0.96 um (20 M4 tracks) keeps the two apart.
+set section_gap 0.96
+set section_south [expr {$join_south - $section_gap - [height $section_table]}]
 place $section_table $west $section_south MY
 
 # Weight tables: facing across a channel in the north-east, above the precoding array.
