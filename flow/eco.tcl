@@ -173,10 +173,27 @@ proc mean_port_offset {registers means} {
   return $error
 }
 
-# A register that no net of its own clock path brings to the mean, such as the three at the
-# east end of the south edge on the ninth pass (57 ps late behind 150 um of clock wire), joins
-# the clock net of a port register near it that is on the mean, and takes that register's
-# correction. Buffers left without a load are removed.
+# The clock gate or port above a clock pin, through buffers and inverters.
+proc clock_source_of {inst} {
+  set net [[clock_pin_of $inst] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+# A register that no net of its own clock path brings to the mean joins the clock net of a port
+# register near it that is on the mean and behind the same clock gate, and takes that register's
+# correction. Buffers left without a load are removed. On the tenth pass the three free-clock
+# registers at the east end of the south edge joined gated leaves of m_axis_tdata registers,
+# which sign-off's equivalence check and the netlist bench caught.
 proc join_port_leaves {block registers limit} {
   source /opt/signoff/sdc.tcl
   set dbu [$block getDbUnitsPerMicron]
@@ -196,10 +213,11 @@ proc join_port_leaves {block registers limit} {
     set pin [clock_pin_of $inst]
     set current [$pin getNet]
     lassign [$inst getLocation] x y
+    set source [clock_source_of $inst]
     set donors {}
     foreach donor $settled {
       set other [$block findInst $donor]
-      if {[[clock_pin_of $other] getNet] eq $current} {
+      if {[[clock_pin_of $other] getNet] eq $current || [clock_source_of $other] ne $source} {
         continue
       }
       lassign [$other getLocation] dx dy
@@ -250,9 +268,108 @@ proc join_port_leaves {block registers limit} {
   }
 }
 
+# Port registers that are the only loads of one buffer and still off the mean are moved together:
+# the buffer is hung on the net up its own clock path that brings them nearest the mean. On the
+# ninth pass's route the three free-clock registers at the east end of the south edge hang on a
+# BUFx12f, 150 um of wire from their leaf, with no register of their clock within 40 um.
+proc corrected_arrival {register corner} {
+  set arrival [dict get [pin_arrivals $register/CLK] $corner]
+  if {[dict exists $::port_offset_correction $register $corner]} {
+    set arrival [expr {$arrival + [dict get $::port_offset_correction $register $corner]}]
+  }
+  return $arrival
+}
+
+proc balance_port_groups {block registers limit} {
+  source /opt/signoff/sdc.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  set groups [dict create]
+  foreach register $registers {
+    if {[mean_port_offset [list $register] $means] <= $limit} {
+      continue
+    }
+    set driver [net_driver [[clock_pin_of [$block findInst $register]] getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend groups [[$driver getInst] getName] $register
+    }
+  }
+  dict for {name group} $groups {
+    set mover [$block findInst $name]
+    set loads 0
+    foreach iterm [[[$mover findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != [llength $group]} {
+      continue
+    }
+    set before [mean_port_offset $group $means]
+    set input [$mover findITerm A]
+    set current [$input getNet]
+    lassign [$mover getLocation] x y
+    set reached [dict create]
+    foreach corner {slow fast} {
+      set total 0.0
+      foreach register $group {
+        set total [expr {$total + [corrected_arrival $register $corner]}]
+      }
+      dict set reached $corner [expr {$total / [llength $group]}]
+    }
+    set at_input [pin_arrivals "$name/A"]
+    set best ""
+    set best_error [expr {$before - 5.0}]
+    set net $current
+    for {set step 0} {$step < 60} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set source [net_driver $net]
+      if {$source eq "NULL"} {
+        break
+      }
+      set arrivals [pin_arrivals "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+      lassign [[$source getInst] getLocation] sx sy
+      set distance [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]
+      set error 0.0
+      foreach corner {slow fast} {
+        set miss [expr {[dict get $arrivals $corner] + [dict get $reached $corner] - \
+          [dict get $at_input $corner] - [dict get $means $corner]}]
+        set error [expr {max($error, abs($miss))}]
+      }
+      set error [expr {$error + 0.3 * $distance}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port group %s: %d registers %.1f ps off the mean, left" $name [llength $group] $before]
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set after [mean_port_offset $group $means]
+    if {$after >= $before} {
+      $input disconnect
+      $input connect $current
+      estimate_parasitics -placement
+      puts [format "port group %s: %d registers %.1f ps off the mean, left" $name [llength $group] $before]
+      continue
+    }
+    puts [format "port group %s: %d registers from %.1f to %.1f ps off the mean, hung on %s" \
+      $name [llength $group] $before $after [$best getName]]
+  }
+}
+
 port_arrival_report $port_regs
 if {!$null_eco} {
   balance_port_registers $block $port_regs 30.0
+  balance_port_groups $block $port_regs 30.0
   join_port_leaves $block $port_regs 30.0
   delay_early_registers $block $port_regs 30.0
   port_arrival_report $port_regs

@@ -49,8 +49,25 @@ could move::
 They stand at the east end of the south edge (225.8, 1.1). Their clock comes from a leaf buffer
 at (77, 1) through a BUFx12f that repair put at (139, 4) for the long wire, so some 150 um of
 clock wire lies between the leaf and them. The stage tries each net up the chain, but every one
-is more than 100 um away. This is open: the tree needs a leaf of its own for them at the east
-end.
+is more than 100 um away.
+
+On the tenth pass the ECO stage moves them. Each port register's offset from the mean is taken
+on the stage's first extraction and on the placement estimate, and the difference (up to 12 ps,
+5.3 ps on average over the 372 registers, in a probe on the ninth pass's route) is added to the
+estimate while clock pins are moved, because a moved pin has no wire to extract until it is
+routed again. A register that no net of its own clock path brings to the mean then joins the
+clock net of the nearest port register within 15 ps of the mean, if that one is within 40 um and brings it
+within 30 ps. The BUFx12f left without a load is removed::
+
+    port register array.u_egress.departed_reg: from 56.7 to 1.4 ps off the mean on the clock net of array.u_egress.m_axis_tdata\[255\]_reg, 6.6 um away
+    port register array.u_egress.m_axis_tvalid_reg: from 43.8 to 2.3 ps off the mean on the clock net of array.u_egress.m_axis_tdata\[221\]_reg, 3.7 um away
+    port register array.u_egress.spare_valid_reg: from 42.7 to 1.1 ps off the mean on the clock net of array.u_egress.m_axis_tdata\[218\]_reg, 4.1 um away
+    port register array.u_egress.spare_valid_reg: wire3873 removed without a load
+
+After the ECO route the stage's own extraction read the worst port register at +22.0 ps at SS
+(``m_axis_tuser[0]``), against +56.7 ps before. The clock pin slew repair no longer moves port
+registers onto a copied driver, which on the ninth pass's trial had made these three 85 ps
+late.
 
 Slew
 ----

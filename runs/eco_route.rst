@@ -70,8 +70,10 @@ stage read::
     port arrival slow: 372 registers, mean 447.6 ps, worst +85.5 ps at array.u_egress.departed_reg
 
 The same report on the placement estimate at the start of the stage read +45.2 ps for
-``departed``, so the stage balances the port registers on an estimate that is 40 ps away from
-its extraction.
+``departed``. The stage's own extraction at its start read +56.7 ps, so the estimate was 11.5 ps
+short; the rest of the +85.5 ps came from the clock pin slew repair, which copied the BUFx12f in
+front of the three east-end port registers (``clock_split_0_0``) to the middle of their pins, at
+the far end of its input wire.
 
 The ninth pass was therefore finished from its detailed route, not from this stage: fill,
 extraction and GDS ran on ``6_1_route.odb`` (timing read on the stage's first extraction,
@@ -89,3 +91,56 @@ A null ECO with that change, on the ninth pass's detailed route at six threads
 and the session was stopped by the kernel (sign-off was running beside it). The route no longer
 adds violations of its own, but its first pass still works over every net, 13 minutes to 90% on
 six threads at 29 GB. So a null ECO does not leave the count exactly as it was; it lowers it.
+
+Tenth pass
+----------
+
+The tenth pass (``build/pass10``, flow of 67b4822 from the clock tree on, chained by ``make
+signoff``) ran the stage in full for the first time with the wire restore and the default rule.
+Its repairs are described in ``clocks_and_slew.rst``. It changed 65 nets, restored 67,813 wires
+and routed 1,276 tree nets with the default rule. The route started from the 1,226 violations of
+the detailed route, which repeated the ninth pass's exactly (14,750 after the router's first
+pass, 1,226 after its second)::
+
+    [INFO DRT-0199]   Number of violations = 967.
+    [INFO DRT-0267] cpu time = 01:30:14, elapsed time = 00:07:52, memory = 28539.36 (MB), peak = 31639.44 (MB)
+    [INFO DRT-0199]   Number of violations = 539.
+    [INFO DRT-0199]   Number of violations = 533.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 1.
+
+The first two passes took 7.9 and 7.4 minutes on fourteen threads, against 25 and 36 minutes for
+the same passes of the main route, and the third and fourth about a minute each. The last marker
+stayed through pass 29::
+
+    violation type: Metal Spacing
+    	srcs: net:jb_rd_data\[0\] inst:parser.section_table.macro
+    	bbox = (17.7760, 99.0240) - (17.8000, 99.0720) on Layer M4
+
+It is not a routing fault. The floorplan put the section table flush under the join-buffer row,
+and the join buffer's lowest pin (``rd_out[0]``, an M4 rectangle 48 nm above the macro's bottom
+edge) lies 48 nm from the table's M4 obstruction, closer than M4 spacing allows whatever the
+wire does. The floorplan now leaves 0.96 um between the two (``flow/floorplan.tcl``), which
+takes a new pass from the floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO route
+     - Start
+     - Pass 0
+     - Pass 1
+     - End
+     - Time
+   * - ninth pass, tree nets with their rule
+     - 1,226
+     - 4,324
+     - 3,852
+     - 3,852 (stopped)
+     - 47 min
+   * - tenth pass, default rule, wires restored
+     - 1,226
+     - 967
+     - 539
+     - 1 (pass 29)
+     - 19 min
