@@ -123,6 +123,23 @@ edge) lies 48 nm from the table's M4 obstruction, closer than M4 spacing allows 
 wire does. The floorplan now leaves 0.96 um between the two (``flow/floorplan.tcl``), which
 takes a new pass from the floorplan on.
 
+Sign-off's full run on the tenth pass (``build/signoff/pass10_run``) passed ``slack`` (setup
++9.5 ps at SS, hold +2.6 ps at FF), ``clocks`` (port registers within 22.0 ps of the mean, clock
+pins at most 52 ps at TT), ``electrical``, ``drc`` (no rule beyond a stock block's) and ``lvs``
+(no short and no open), and ``routing`` failed only on the marker above. It also failed
+``equiv``, ``rtl`` and ``gatesim`` on the final netlist, and with them ``power`` and ``ir``,
+whose workload is the netlist bench::
+
+    fail registers: 3 of 13802 registers' next states differ from the synthesised netlist: array.u_egress.departed_reg, array.u_egress.m_axis_tvalid_reg, array.u_egress.spare_valid_reg
+
+The stage had hung these three free-running registers on the clock nets of ``m_axis_tdata``
+registers, which sit behind the output stream's clock gate, so they stopped whenever that gate
+closed. A register now joins only a clock net behind its own gate (``clock_source_of`` in
+``flow/eco.tcl``). No port register of the free clock lies within 40 um of these three, so they
+are now moved as a group: the BUFx12f that serves them alone is hung one net higher up its own
+path, which on the ninth pass's route brought them from 53.8 to 30.7 ps off the mean on the
+corrected estimate.
+
 .. list-table::
    :header-rows: 1
 

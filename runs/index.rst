@@ -228,3 +228,13 @@ means the stage did not produce the figure.
      - 3,852
      - 11,125
      - ``eco_route.rst``
+   * - tenth pass: ECO stage in the chain with restored wires, default rule and corrected port moves
+     - c3ed3c9 to 67b4822 (RTL 400da6e), ``make signoff`` in ``build/pass10``
+     - detailed route after two passes (repeats the ninth), ECO route to 1 violation, fill, extraction, GDS, views, sign-off; the ECO hung three free-clock registers on gated clock nets (equivalence and netlist bench failed)
+     - +9.5
+     - 0
+     - +2.6
+     - 0
+     - 1
+     - 10,977
+     - ``eco_route.rst``, ``clocks_and_slew.rst``
