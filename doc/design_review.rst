@@ -124,7 +124,8 @@ covers the finding.
      - A clock gate whose enable settles at 0 at power-up keeps the synchronous reset from its flops.
      - serious
      - Every gate's enable is forced on while its domain's synchronized reset is asserted.
-     - gate-level simulation from random starts (open)
+     - sign-off's gate-level simulation: every bench run, ``resets`` among them, on the synthesized
+       and the final netlist from three random starts and from all ones
    * - DR19
      - A map swap applied at a symbol start gives each stream the other's beam for the rest of the slot.
      - serious
