@@ -268,10 +268,14 @@ proc join_port_leaves {block registers limit} {
   }
 }
 
-# Port registers that are the only loads of one buffer and still off the mean are moved together:
-# the buffer is hung on the net up its own clock path that brings them nearest the mean. On the
-# ninth pass's route the three free-clock registers at the east end of the south edge hang on a
-# BUFx12f, 150 um of wire from their leaf, with no register of their clock within 40 um.
+# Port registers that share one buffer and are off the mean are moved together: the buffer is hung
+# on the net up its own clock path that brings them nearest the mean. On the ninth pass's route the
+# three free-clock registers at the east end of the south edge hang on a BUFx12f, 150 um of wire
+# from their leaf, with no register of their clock within 40 um. On the eleventh pass's route the
+# leaves of the m_axis_tdata registers stood 30 to 64 ps late on the corrected estimate, and moving
+# their 177 registers one by one, each judged on a new estimate of every net, took some 40 minutes.
+# A buffer whose loads are all port registers, one of them over the limit, therefore moves first,
+# judged by the worst of its registers, and single registers move only after that.
 proc corrected_arrival {register corner} {
   set arrival [dict get [pin_arrivals $register/CLK] $corner]
   if {[dict exists $::port_offset_correction $register $corner]} {
@@ -280,32 +284,50 @@ proc corrected_arrival {register corner} {
   return $arrival
 }
 
+proc worst_port_offset {registers means} {
+  set worst 0.0
+  foreach register $registers {
+    set worst [expr {max($worst, [mean_port_offset [list $register] $means])}]
+  }
+  return $worst
+}
+
 proc balance_port_groups {block registers limit} {
   source /opt/signoff/sdc.tcl
   set dbu [$block getDbUnitsPerMicron]
   set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
-  set groups [dict create]
+  set port_names [dict create]
+  foreach register $registers {
+    dict set port_names $register 1
+  }
+  set movers [dict create]
   foreach register $registers {
     if {[mean_port_offset [list $register] $means] <= $limit} {
       continue
     }
     set driver [net_driver [[clock_pin_of [$block findInst $register]] getNet]]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend groups [[$driver getInst] getName] $register
+      dict set movers [[$driver getInst] getName] 1
     }
   }
-  dict for {name group} $groups {
+  foreach name [dict keys $movers] {
     set mover [$block findInst $name]
-    set loads 0
+    set group {}
     foreach iterm [[[$mover findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set load [[$iterm getInst] getName]
+      if {![dict exists $port_names $load]} {
+        set group {}
+        break
+      }
+      lappend group $load
     }
-    if {$loads != [llength $group]} {
+    if {![llength $group]} {
       continue
     }
-    set before [mean_port_offset $group $means]
+    set before [worst_port_offset $group $means]
     set input [$mover findITerm A]
     set current [$input getNet]
     lassign [$mover getLocation] x y
@@ -319,7 +341,7 @@ proc balance_port_groups {block registers limit} {
     }
     set at_input [pin_arrivals "$name/A"]
     set best ""
-    set best_error [expr {$before - 5.0}]
+    set best_error [expr {[mean_port_offset $group $means] - 5.0}]
     set net $current
     for {set step 0} {$step < 60} {incr step} {
       set driver [net_driver $net]
@@ -347,27 +369,28 @@ proc balance_port_groups {block registers limit} {
       }
     }
     if {$best eq ""} {
-      puts [format "port group %s: %d registers %.1f ps off the mean, left" $name [llength $group] $before]
+      puts [format "port group %s: %d registers, worst %.1f ps off the mean, left" $name [llength $group] $before]
       continue
     }
     $input disconnect
     $input connect $best
     estimate_parasitics -placement
-    set after [mean_port_offset $group $means]
+    set after [worst_port_offset $group $means]
     if {$after >= $before} {
       $input disconnect
       $input connect $current
       estimate_parasitics -placement
-      puts [format "port group %s: %d registers %.1f ps off the mean, left" $name [llength $group] $before]
+      puts [format "port group %s: %d registers, worst %.1f ps off the mean, left" $name [llength $group] $before]
       continue
     }
-    puts [format "port group %s: %d registers from %.1f to %.1f ps off the mean, hung on %s" \
+    puts [format "port group %s: %d registers, worst from %.1f to %.1f ps off the mean, hung on %s" \
       $name [llength $group] $before $after [$best getName]]
   }
 }
 
 port_arrival_report $port_regs
 if {!$null_eco} {
+  balance_port_groups $block $port_regs 30.0
   balance_port_registers $block $port_regs 30.0
   balance_port_groups $block $port_regs 30.0
   join_port_leaves $block $port_regs 30.0
