@@ -274,8 +274,9 @@ proc join_port_leaves {block registers limit} {
 # from their leaf, with no register of their clock within 40 um. On the eleventh pass's route the
 # leaves of the m_axis_tdata registers stood 30 to 64 ps late on the corrected estimate, and moving
 # their 177 registers one by one, each judged on a new estimate of every net, took some 40 minutes.
-# A buffer whose loads are all port registers, one of them over the limit, therefore moves first,
-# judged by the worst of its registers, and single registers move only after that.
+# A buffer whose loads are all port registers, one of them over the limit, and the tree builder's
+# dummy loads therefore moves first, judged by the worst of its registers, and single registers
+# move only after that.
 proc corrected_arrival {register corner} {
   set arrival [dict get [pin_arrivals $register/CLK] $corner]
   if {[dict exists $::port_offset_correction $register $corner]} {
@@ -318,11 +319,21 @@ proc balance_port_groups {block registers limit} {
         continue
       }
       set load [[$iterm getInst] getName]
-      if {![dict exists $port_names $load]} {
+      if {[dict exists $port_names $load]} {
+        lappend group $load
+        continue
+      }
+      # The tree builder's dummy loads (clkload*) drive nothing and stay with the buffer.
+      set drives 0
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set drives 1
+        }
+      }
+      if {$drives || [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
         set group {}
         break
       }
-      lappend group $load
     }
     if {![llength $group]} {
       continue
