@@ -399,8 +399,14 @@ proc balance_port_groups {block registers limit} {
   }
 }
 
+# The whole branch of a clock gate comes first. On the twelfth pass's route the 256 m_axis_tdata
+# registers below one gate stood 30 to 44 ps late on the corrected estimate, 21 ps on the tree
+# stage's estimate, where no net up the gate's delay chain came 5 ps nearer. Moving their five
+# leaves to the gate's output instead loaded that net and left the other leaves' registers up to
+# 44 ps late, and moving those one by one hung some hundred registers on one upper tree net.
 port_arrival_report $port_regs
 if {!$null_eco} {
+  balance_port_branches $block $port_regs
   balance_port_groups $block $port_regs 30.0
   balance_port_registers $block $port_regs 30.0
   balance_port_groups $block $port_regs 30.0
