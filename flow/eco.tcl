@@ -399,6 +399,137 @@ proc balance_port_groups {block registers limit} {
   }
 }
 
+# Wide port leaves. The tree stage cuts a leaf whose registers span more than 50 um, but not one
+# that also drives a dummy load of the tree builder. On the twelfth pass one such leaf of the free
+# clock, a BUFx16f at x = 79 um, served nine deframer port registers at x = 23 to 41 um and
+# departed, m_axis_tvalid and spare_valid at x = 191 to 226 um: 200 um of wire, 62 ps of wire
+# delay and 187 ps of slew at departed at FF after the ECO route, 52 ps after the mean arrival.
+# A leaf that drives a port register is cut where its registers, in order along its longer
+# side, leave 100 um from the first of their part; each further part takes a copy of the driver
+# at its middle, on the driver's input net. Dummy loads stay with the driver.
+proc split_wide_port_leaves {block registers span} {
+  set dbu [$block getDbUnitsPerMicron]
+  set port_names [dict create]
+  foreach register $registers {
+    dict set port_names $register 1
+  }
+  set leaves [dict create]
+  foreach register $registers {
+    set net [[clock_pin_of [$block findInst $register]] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [$net getName] 1
+    }
+  }
+  set copies 0
+  foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    set driver [[net_driver $net] getInst]
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        continue
+      }
+      set drives 0
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set drives 1
+        }
+      }
+      if {$drives} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {double($width + $height) / $dbu <= $span} {
+      continue
+    }
+    puts [format "eco: port leaf %s, %d registers over %.0f um" $name [llength $sinks] \
+      [expr {double($width + $height) / $dbu}]]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set parts {}
+    set part {}
+    set first 0
+    foreach sink [lsort -integer -index $axis $sinks] {
+      set position [lindex $sink $axis]
+      if {[llength $part] && double($position - $first) / $dbu > $span} {
+        lappend parts $part
+        set part {}
+      }
+      if {![llength $part]} {
+        set first $position
+      }
+      lappend part $sink
+    }
+    lappend parts $part
+    if {[llength $parts] < 2} {
+      continue
+    }
+    # The part nearest the driver stays on it.
+    lassign [$driver getLocation] dx dy
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach group $parts {
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]] / [llength $group])}]
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    set source [[$driver findITerm A] getNet]
+    set index 0
+    foreach group $parts {
+      if {$index == $nearest} {
+        incr index
+        continue
+      }
+      incr index
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]] / [llength $group])}]
+      set copy [odb::dbInst_create $block [$driver getMaster] port_leaf_split_$copies]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block port_leaf_split_net_$copies]
+      $branch setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $branch
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $branch
+        # The correction measured on the long leaf is mostly that leaf's own wire, so a moved
+        # register takes the mean correction of all port registers.
+        set register [[$iterm getInst] getName]
+        if {[dict exists $port_names $register]} {
+          dict set ::port_offset_correction $register $::mean_port_correction
+        }
+      }
+      puts [format "eco: port leaf %s, %d registers at x = %.1f um moved to a copy of %s" \
+        $name [llength $group] [expr {double($x) / $dbu}] [$driver getName]]
+      incr copies
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # The whole branch of a clock gate comes first. On the twelfth pass's route the 256 m_axis_tdata
 # registers below one gate stood 30 to 44 ps late on the corrected estimate, 21 ps on the tree
 # stage's estimate, where no net up the gate's delay chain came 5 ps nearer. Moving their five
@@ -406,6 +537,16 @@ proc balance_port_groups {block registers limit} {
 # 44 ps late, and moving those one by one hung some hundred registers on one upper tree net.
 port_arrival_report $port_regs
 if {!$null_eco} {
+  set mean_port_correction [dict create]
+  foreach corner {slow fast} {
+    set total 0.0
+    foreach register $port_regs {
+      set total [expr {$total + [dict get $port_offset_correction $register $corner]}]
+    }
+    dict set mean_port_correction $corner [expr {$total / [llength $port_regs]}]
+  }
+  split_wide_port_leaves $block $port_regs 100.0
+  port_arrival_report $port_regs
   balance_port_branches $block $port_regs
   balance_port_groups $block $port_regs 30.0
   balance_port_registers $block $port_regs 30.0
