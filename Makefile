@@ -31,11 +31,14 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/dlp/4_place.odb
 
 # SIGN-OFF
+# Each build folder has its own sign-off folder beside it, since a run empties its folder.
+DLP_SIGNOFF_OUT = $(abspath $(DLP_BUILD)/../signoff/$(notdir $(DLP_BUILD)))
+
 # The whole flow to GDS and the hand-off views, then the command and the project's own checks.
 # Every check runs even when another fails. The run records its figures in runs/signoff.csv.
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(DLP_BUILD) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(DLP_BUILD) --out $(DLP_SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) check-gating || status=1; \

@@ -406,7 +406,10 @@ proc balance_port_groups {block registers limit} {
 # delay and 187 ps of slew at departed at FF after the ECO route, 52 ps after the mean arrival.
 # A leaf that drives a port register is cut where its registers, in order along its longer
 # side, leave 100 um from the first of their part; each further part takes a copy of the driver
-# at its middle, on the driver's input net. Dummy loads stay with the driver.
+# at its middle, on the driver's input net. Dummy loads stay with the driver. The cut follows the
+# group moves, because a copy far from the tree's upper drivers is not moved up by them (on the
+# twelfth pass the three east registers then stayed 57 ps late on their copy), while the copy of
+# a leaf already hung higher takes that net.
 proc split_wide_port_leaves {block registers span} {
   set dbu [$block getDbUnitsPerMicron]
   set port_names [dict create]
@@ -545,9 +548,10 @@ if {!$null_eco} {
     }
     dict set mean_port_correction $corner [expr {$total / [llength $port_regs]}]
   }
+  balance_port_branches $block $port_regs
+  balance_port_groups $block $port_regs 30.0
   split_wide_port_leaves $block $port_regs 100.0
   port_arrival_report $port_regs
-  balance_port_branches $block $port_regs
   balance_port_groups $block $port_regs 30.0
   balance_port_registers $block $port_regs 30.0
   balance_port_groups $block $port_regs 30.0
