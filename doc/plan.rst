@@ -315,7 +315,10 @@ on the free clock. The deframer's port
 registers have no leaf gate, and the IFFT stream's registers and the spare entry keep theirs, because
 ``m_axis_tready`` would otherwise reach all 264 register enables late in the cycle. Placement puts
 every port register over its pin, so that the tree's leaf nets there arrive within about 25 ps of each
-other.
+other. The tree stage hangs each port branch on the net of its delay chain that brings it nearest
+the mean arrival. After routing, the ECO stage does so again on extracted wires, then moves leaf
+buffers whose loads are all port registers, then single registers, so that every port register
+ends within 30 ps of the mean on its own estimate.
 
 Floorplan
 ---------
@@ -358,7 +361,9 @@ need a reason from a report, a review finding or a failing test, and keep this o
   about 24 um, directly above the precoding array.
 - Centre: the precoding array, each MAC beside its weight slice.
 - South-east, above the south band: the two output-window macros, pins towards the array.
-- West edge, below the join-buffer row: the section table, pins towards the parser and the reader.
+- West edge, below the join-buffer row: the section table, pins towards the parser and the reader,
+  0.96 um (20 M4 tracks) below the row, because flush against it the lowest join-buffer pin stood
+  closer to the table's M4 obstruction than M4 spacing allows.
 
 The macros' pins are all on one long edge, on M4. Macros are placed R0 or MY only, so that two macros
 face each other across a channel, and keep halos and soft blockages in their channels.

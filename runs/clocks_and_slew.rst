@@ -78,3 +78,82 @@ split. Repair split 459 nets into chains of BUFx2 buffers, 2,241 of them, and se
 placement read -236.86 ps at SS, against -14.0 ps without the limit, with eight buffer stages on
 the worst path. It was taken out. Repair before routing now keeps a slew margin of 20% instead of 10%, and the ECO
 stage repairs slew on the extracted wires.
+
+The twelfth pass's port registers
+---------------------------------
+
+The twelfth pass (``make signoff`` in ``build/pass12``) repeats the eleventh up to the ECO stage:
+its tree stage again left the m_axis_tdata branch where the tree builder put it, because no net
+up the gate's delay chain came 5 ps nearer on the placement estimate::
+
+    port branch _101715_: 256 port registers 21.2 ps off the mean, left
+
+On the extraction of the detailed route the same registers stand 30 to 44 ps late. The ECO stage
+of 40f1bcf moved them one register at a time, each judged on a new estimate of every net, about
+13 s a move; on the eleventh pass this phase ran for some 40 minutes and hung 177 registers on
+``clknet_1_0_0__055585_`` and ``clknet_1_1_0__055585_``, upper nets of the gate's own tree.
+Three changes to the ECO stage were tried in turn on the twelfth pass's routed database; the
+first two were stopped in their port phase:
+
+1. Leaf groups before single registers (4ba05a1): a buffer whose loads are all port registers,
+   one of them over 30 ps, moves as a whole. No group qualified, because every leaf of the gate
+   also drives one dummy load of the tree builder (``clkload608`` and the like), and the single
+   moves began as before::
+
+       port register array.u_egress.m_axis_tdata\[112\]_reg: from 36.9 to 3.8 ps off the mean, array.u_egress.m_axis_tdata\[112\]_reg hung on clknet_1_0_0__055585_
+
+2. Dummy loads stay with their buffer (1eac505). Five leaves moved to the gate's output net::
+
+       port group clkbuf_leaf_1__055585_: 30 registers, worst from 37.9 to 10.2 ps off the mean, hung on clknet_0__055585_
+       port group clkbuf_leaf_4__055585_: 30 registers, worst from 38.3 to 16.2 ps off the mean, hung on clknet_0__055585_
+
+   but the added load on that net left the registers of the other leaves later than before (up to
+   44.4 ps), and single moves of some hundred of them onto one upper tree net began, which would
+   load that net's clock pins past the slew limit.
+
+3. The gate's whole branch first (c7d3f3e): the tree stage's branch move runs again in the ECO
+   stage, where its before and after figures carry the per-register correction between estimate
+   and extraction, so that a net up the delay chain that the estimate alone rejects is taken. A
+   trial on the routed database with a uniform correction of 14 ps moved the 256 registers from
+   32.7 to 11.6 ps off the mean in 77 s, with one further move.
+
+This third version ran to the end of the pass (``build/pass12``). The port phase took five
+minutes instead of some forty::
+
+    port branch _101715_: 286 port registers from 28.0 to 7.0 ps off the mean, hung on delaynet_9_clk
+    port group clkbuf_3_3__f_clk_regs: 12 registers, worst from 57.1 to 38.0 ps off the mean, hung on clknet_1_0_0_clk_regs
+    port register array.u_egress.departed_reg: 38.0 ps off the mean, no clock net near it on the mean
+
+Sign-off's full run on that database failed only on ``departed`` and its two neighbours: hold at
+FF (-15.8 ps, ``m_axis_tready`` into ``departed``) and the port register and clock pin slew
+items of ``clocks`` (and on the routing row left in ``signoff/pending``, under which nothing
+failed any more)::
+
+    port_skew/func/FF/clk  0.051856 ns (at most 0.04069), array.u_egress.departed_reg/CLK at 0.3345, mean 0.2826; 3 of 342 port registers over
+    slew/func/TT           187.59 ps (at most 60), array.u_egress.departed_reg/CLK; 3 of 13799 pins over
+    hold/func/FF           -0.015761 ns (at least 0), m_axis_tready to array.u_egress.departed_reg/D; 1 of 29257 endpoints miss
+
+Every other timing, electrical, drc, lvs and routing item passed there, with setup at +0.4 ps at
+SS. The cause is the leaf itself. ``clknet_3_3__leaf_clk_regs``, a BUFx16f at
+x = 79 um, drives nine deframer port registers at x = 23 to 41 um and ``departed``,
+``m_axis_tvalid`` and ``spare_valid`` at x = 191 to 226 um. The flow's extraction after the ECO
+route reads 62 ps of wire delay and 187 ps of slew at ``departed`` at FF, 52 ps after the mean
+arrival. The tree stage cuts leaves wider than 50 um, but it skips any leaf with a load that is
+not a register, and the tree builder gave this one a dummy load (``clkload3``).
+
+4. Wide port leaves cut (9fdad7d): a leaf that drives a port register and whose registers span
+   more than 100 um is cut by position, the far part on a copy of the driver. Cut ahead of the
+   branch and group moves, the copy hung on the leaf's old input, 125 um from every upper tree
+   driver, where the group move's distance term rejects every net, and the three registers
+   stayed late (first ECO run in ``build/pass12b``, stopped)::
+
+       port group port_leaf_split_0: 3 registers, worst 54.4 ps off the mean, left
+
+5. The cut after the group moves (ffdea31): the copy then takes the net that the whole leaf was
+   moved to. On the ECO database of ``build/pass12`` with the estimate corrected as in the stage,
+   this took the three from 51.9 to 31.3 ps off the mean, with 21.8 ps of slew at ``departed``
+   on the estimate.
+
+The tree stage will cut such leaves too, with dummy loads left on the driver, when a pass next
+runs from the tree. That change was not made here, because it would start the pass again from
+the tree stage.

@@ -161,3 +161,23 @@ corrected estimate.
      - 539
      - 1 (pass 29)
      - 19 min
+   * - twelfth pass, port branch moved first
+     - 1,348
+     - 786
+     - 546
+     - 0 (pass 6)
+     - 34 min
+
+On the twelfth pass (``build/pass12``, ECO stage of c7d3f3e) the detailed route that the stage
+starts from had 1,348 violations after the router's second pass, and the ECO route reached zero
+in its seventh pass, 34 minutes on fourteen threads (``reports/6_2_eco_drc.rpt`` is empty)::
+
+    [INFO DRT-0199]   Number of violations = 786.
+    [INFO DRT-0199]   Number of violations = 546.
+    [INFO DRT-0199]   Number of violations = 545.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The section table's gap below the join-buffer row removed the tenth pass's last marker.

@@ -238,3 +238,23 @@ means the stage did not produce the figure.
      - 1
      - 10,977
      - ``eco_route.rst``, ``clocks_and_slew.rst``
+   * - eleventh pass: section table 0.96 um below the join-buffer row, ECO joins only behind the same clock gate, group moves
+     - b6b8a25, ECO stage 40f1bcf (RTL 400da6e), ``make signoff`` in ``build/pass11``
+     - detailed route after two passes (1,348 violations); the ECO stage was cut off in its port register moves when the machine was replaced, and no database or report of the run was kept. Slack is the flow's extraction at the ECO stage's start
+     - -7.5
+     - -
+     - -15.6
+     - 0
+     - 1,348
+     - -
+     - this table only
+   * - twelfth pass: port branch moved again on extracted wires, leaf groups before single registers
+     - 056c7c6 from a clean build folder, ECO stage c7d3f3e (RTL 400da6e), ``make signoff`` in ``build/pass12``
+     - detailed route after two passes (1,348), ECO route to 0 violations, fill, extraction, GDS, views, sign-off; ``SIGNOFF FAIL`` on ``departed``, ``m_axis_tvalid`` and ``spare_valid`` at the end of a 200 um free-clock leaf (hold -15.8 ps at FF, 52 ps from the mean, 188 ps clock slew) and on the stale routing row
+     - +0.4
+     - 0
+     - -15.8
+     - 0
+     - 0
+     - 10,975
+     - ``eco_route.rst``, ``clocks_and_slew.rst``
