@@ -154,6 +154,28 @@ not a register, and the tree builder gave this one a dummy load (``clkload3``).
    this took the three from 51.9 to 31.3 ps off the mean, with 21.8 ps of slew at ``departed``
    on the estimate.
 
-The tree stage will cut such leaves too, with dummy loads left on the driver, when a pass next
-runs from the tree. That change was not made here, because it would start the pass again from
+The fifth version ran on the same route in ``build/pass12b`` (``make signoff`` at ffdea31, which
+kept every database up to the detailed route). The cut worked as in the trial::
+
+    port group clkbuf_3_3__f_clk_regs: 12 registers, worst from 57.1 to 38.0 ps off the mean, hung on clknet_1_0_0_clk_regs
+    eco: port leaf clknet_3_3__leaf_clk_regs, 3 registers at x = 203.3 um moved to a copy of clkbuf_3_3__f_clk_regs
+
+After the ECO route the stage's own extraction put every port register within 36.1 ps of the
+mean at FF and ``departed`` no longer misses hold. It also shows a new miss. The nine deframer
+port registers left on the shortened leaf, and their neighbours, stood 30 to 36 ps late on the
+corrected estimate, and the stage joined 30 of them to the clock net of
+``parser.port_data[38]_reg``, up to 25 um away::
+
+    port register parser.port_data\[1\]_reg: from 33.7 to 22.6 ps off the mean on the clock net of parser.port_data\[38\]_reg, 25.3 um away
+
+Registers on an edited clock net are kept out of timing repair, so hold repair left them alone,
+and 33 endpoints, nearly all of them deframer port registers, missed hold at FF by up to 13.1 ps::
+
+    eco fast: setup WNS 180.8 TNS 0.0, hold WNS -13.1 TNS -265.4 (ps)
+    parser.port_data[1]_reg/D (SDFHx1_ASAP7_75t_L)  358.48  345.37  -13.11 (VIOLATED)
+
+Two changes follow from this and were not made in this pass. Hold repair must see the registers
+that the port moves touched, with only the moved clock buffers kept, and a join must not load
+one leaf with 30 registers. The tree stage will also cut wide leaves that carry a dummy load, with
+the dummy load left on the driver, when a pass next runs from the tree. That change was not made here, because it would start the pass again from
 the tree stage.

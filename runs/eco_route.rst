@@ -167,6 +167,12 @@ corrected estimate.
      - 546
      - 0 (pass 6)
      - 34 min
+   * - twelfth pass, ECO stage again with the wide leaf cut (``build/pass12b``)
+     - 1,348
+     - 806
+     - 554
+     - 0 (pass 6)
+     - about 30 min
 
 On the twelfth pass (``build/pass12``, ECO stage of c7d3f3e) the detailed route that the stage
 starts from had 1,348 violations after the router's second pass, and the ECO route reached zero

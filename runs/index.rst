@@ -258,3 +258,13 @@ means the stage did not produce the figure.
      - 0
      - 10,975
      - ``eco_route.rst``, ``clocks_and_slew.rst``
+   * - twelfth pass, ECO stage again: wide port leaf cut after the group moves
+     - ffdea31 on the routed database of ``build/pass12``, ``make signoff`` in ``build/pass12b``
+     - ECO route to 0 violations, fill, extraction, GDS, views; port registers within 36.1 ps of the mean, 33 deframer endpoints short of hold at FF after the joins (flow's extraction)
+     - +3.0
+     - 0
+     - -13.1
+     - 0
+     - 0
+     - -
+     - ``clocks_and_slew.rst``
