@@ -7,22 +7,26 @@ edge. Its register ring and clock pins are on the north edge. The chip places fo
 per carrier. The function, clocks and floorplan are in the Crewel-DLP block plan, and the ports,
 message formats and registers in the Crewel-DLP interface specification.
 
-The block is not signed off. Every figure below comes from the eighth pass (flow commit 5c96d3c,
-RTL 91269bc) and is provisional, to be replaced by the figures of the final run. Each table names
-the run or check that produced it. The ninth pass (RTL 400da6e) changed three things that an
-integrator sees: the M5 and M6 straps are at 5.4 um, so the block's own drop rose to 0.80% on VDD
-and 0.65% on VSS in sign-off's analysis (40% and 33% of the limit), which leaves the chip's grid
-1.20% and 1.35%; each core scan chain now starts and ends on a stream port register; and
-``s_axis_tready`` and ``m_axis_tvalid`` are qualified by a reset copy released one cycle after
-the core reset. Its sign-off figures are in the README.
+The block is not signed off. The figures below come from the twelfth pass, in the build folder
+``build/pass12`` (RTL 400da6e). Its stages up to the detailed route were run by ``make signoff``
+from flow commit 056c7c6, and its ECO stage is that of commit c7d3f3e. The view read-back and the
+power check ran on it by their scripts directly. A rerun of the ECO stage on the same route from
+commit ffdea31 (``build/pass12b``) is not described here. Each table names the file or check that
+produced it.
+
+Since the eighth pass, the ninth pass (RTL 400da6e) changed three things that an integrator sees.
+The M5 and M6 straps are at 5.4 um, so the block's own IR drop is higher. Each core scan chain
+starts and ends on a stream port register. ``s_axis_tready`` and ``m_axis_tvalid`` are qualified
+by a reset copy released one cycle after the core reset.
 
 Outline and pins
 ----------------
 
 The outline was fixed at RTL freeze. All signal pins are 0.024 by 0.240 um rectangles on M5 at
 the die edge, in the order of the committed pin files read from west to east
-(``flow/pins_south.txt`` and ``flow/pins_north.txt``). Positions are pin centres read from the
-abstract of the eighth pass.
+(``flow/pins_south.txt`` and ``flow/pins_north.txt``). The die and pins below are read from the
+abstract of the twelfth pass's first ECO run (``build/pass12/views/dlp.lef``), positions as pin
+centres, and the core from the rows of its ``6_final.def``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +44,7 @@ abstract of the eighth pass.
    * - Routing inside the block
      - M1 to M7 for signals, M8 and M9 for the power grid
 
-.. list-table:: South edge, west to east (y = 0)
+.. list-table:: South edge, west to east (y = 0), from ``dlp.lef``
    :header-rows: 1
 
    * - Pins
@@ -65,7 +69,7 @@ abstract of the eighth pass.
      - 3
      - 225.852 to 227.148
 
-.. list-table:: North edge, west to east (y = 184.14)
+.. list-table:: North edge, west to east (y = 184.14), from ``dlp.lef``
    :header-rows: 1
 
    * - Pins
@@ -99,7 +103,11 @@ Supplies and IR drop
 
 The grid ends in 21 M9 straps per rail, 1.6 um wide, running the height of the core
 (y = 1.071 to 183.069 um) at a 10.8 um pitch, VSS 2 um west of each VDD strap. These straps are
-the block's supply pins in the abstract. The top-level M9 or bump grid must land on every strap.
+the block's supply pins in the abstract (``dlp.lef`` of ``build/pass12``). The top-level M9 or
+bump grid must land on every strap.
+
+The drop is from sign-off's ``ir`` check in the sign-off run on ``build/pass12``
+(``build/signoff/pass12_run/report.json``):
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +118,18 @@ the block's supply pins in the abstract. The top-level M9 or bump grid must land
      - Share of the 2% limit
    * - VDD
      - 21 on M9
-     - 0.277% (1.94 mV)
-     - 14%
+     - 0.787% (5.51 mV)
+     - 39%
    * - VSS
      - 21 on M9
-     - 0.267% (1.87 mV)
-     - 13%
+     - 0.697% (4.88 mV)
+     - 35%
 
-The drop is sign-off's static analysis on the eighth pass with ideal supplies at the straps, at
-the bench's full-load power (66.95 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW
-each on top of their Liberty power). Because the drops of the levels add, the chip's grid down to
-the M9 straps may take at most 1.72% on VDD and 1.73% on VSS. The figure rests on the assumed
-macro power and is an estimate.
+The analysis is static, with ideal supplies at the straps, at the bench's full-load power
+(67.45 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty
+power). The worst points are the section table's macro on VDD and a join clock buffer on VSS.
+Because the drops of the levels add, the chip's grid down to the M9 straps may take at most 1.21%
+on VDD and 1.30% on VSS. The figure rests on the assumed macro power and is an estimate.
 
 Clocks and resets
 -----------------
@@ -157,9 +165,11 @@ between the clocks inside the block through a four-phase handshake, so the top l
 constraint between ``clk`` and ``ring_clk`` beyond declaring them asynchronous.
 
 The block's clock trees are built. The timing models give the insertion delay from each clock pin
-to the registers, which the top-level tree should balance against:
+to the registers, which the top-level tree should balance against. The table reads the rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and the ``clk`` pin capacitance of
+``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` in ``build/pass12/views``.
 
-.. list-table:: Clock insertion delay in the timing models, rise (ps)
+.. list-table:: Clock insertion delay in the timing models of ``build/pass12``, rise (ps)
    :header-rows: 1
 
    * - Corner
@@ -169,23 +179,23 @@ to the registers, which the top-level tree should balance against:
      - ``ring_clk`` max
      - ``clk`` pin load (fF)
    * - SS 0.63 V 100 C
-     - 145.2
-     - 476.3
-     - 147.3
-     - 176.3
-     - 9.76
+     - 118.0
+     - 476.9
+     - 159.0
+     - 191.5
+     - 11.15
    * - TT 0.7 V 25 C
-     - 116.1
-     - 373.3
-     - 117.5
-     - 141.8
-     - 9.95
+     - 97.0
+     - 374.2
+     - 126.4
+     - 153.3
+     - 11.35
    * - FF 0.77 V 0 C
-     - 100.1
-     - 315.8
-     - 100.7
-     - 123.1
-     - 10.25
+     - 85.6
+     - 324.6
+     - 108.5
+     - 132.3
+     - 11.65
 
 The stream port registers sit on one balanced branch near the mean arrival, and the port budgets
 below count from that mean, not from the pin.
@@ -194,10 +204,11 @@ Port budgets
 ------------
 
 The specification gives the budget outside the block. The slack left is the worst of each
-interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views read back by
-``make check-views`` on the eighth pass. Hold at FF is not in this table.
+interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views of
+``build/pass12`` read back by ``scripts/check_views.sh``, the script of ``make check-views``, run
+directly on that build (``checks/direct/views.log``). Hold at FF is not in this table.
 
-.. list-table::
+.. list-table:: Port budgets, view read-back on ``build/pass12``
    :header-rows: 1
 
    * - Interface
@@ -206,50 +217,51 @@ interface in the functional mode at SS with 5% OCV, from the netlist and SPEF vi
      - Hold slack (ps)
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (in)
      - 330
-     - 32.3
-     - 74.6
+     - 34.1
+     - 64.7
    * - ``s_axis_tready`` (out)
      - 330
-     - 165.2
-     - 208.8
+     - 189.3
+     - 207.0
    * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` (out)
      - 410
-     - 60.8
-     - 120.5
+     - 35.0
+     - 117.6
    * - ``m_axis_tready`` (in)
      - 410
-     - 58.0
-     - 75.1
+     - 57.2
+     - 72.5
    * - ``ring_in_data``, ``ring_in_valid``
      - 9,000
-     - 10,793
-     - 14.5
+     - 10,786
+     - 22.0
    * - ``ring_out_data``, ``ring_out_valid``
      - 9,000
-     - 10,669
-     - 161.2
+     - 10,531
+     - 158.5
    * - ``scan_in`` (functional mode)
      - 330
-     - 208.6
-     - -0.5
+     - 195.6
+     - 41.5
    * - ``scan_out`` (functional mode)
      - 330
-     - 177.4
-     - 107.6
+     - 90.2
+     - 196.0
 
-The scan inputs' hold miss (``scan_in[14]`` into its chain's first flop) is one of the open items
-of the eighth pass. ``m_axis_tuser[5:4]`` are constant zero, because ``symbolId`` never exceeds 13.
+Sign-off's ``slack`` check on ``build/pass12`` finds no hold miss at SS, the worst endpoint in the
+functional mode having 22.0 ps (``ring_in_data[6]``). ``m_axis_tuser[5:4]`` are constant zero,
+because ``symbolId`` never exceeds 13.
 In scan shift every port has a quarter of the 8 ns period outside the block.
 
 Scan
 ----
 
-Every functional flop is on a chain except the six reset synchronizer flops. Clock gates take
-``scan_en`` on their test enable, so all gates are open in shift. ``scan_en`` must be held low in
-the functional mode. No chain mixes clocks, so there are no lockup latches, and both clocks run at
-125 MHz in shift.
+Every functional flop is on a chain except the seven reset synchronizer flops, as
+``make check-floorplan`` counts them on ``build/pass12``. Clock gates take ``scan_en`` on their
+test enable, so all gates are open in shift. ``scan_en`` must be held low in the functional mode.
+No chain mixes clocks, so there are no lockup latches, and both clocks run at 125 MHz in shift.
 
-.. list-table:: Chains of the eighth pass (``reports/scan_chains.txt``)
+.. list-table:: Chains of the twelfth pass (``build/pass12/reports/scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -307,11 +319,12 @@ Power
 -----
 
 Power is computed at TT 0.7 V 25 C on the routed netlist with the flow's extraction, from the
-bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps (``make power-reports`` on the eighth
-pass, reports in ``build/dlp/reports/power``). Standard-cell figures exclude the SRAM macros, whose
-Liberty power is typical only.
+bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. Standard-cell figures exclude the SRAM
+macros, whose Liberty power is typical only. The figures are from the power check's script
+(``scripts/power_ratios.sh``, the script of ``make check-power``) run directly on
+``build/pass12``. ``make power-reports`` has not run on it.
 
-.. list-table::
+.. list-table:: Power of the bench runs on ``build/pass12``
    :header-rows: 1
 
    * - Run
@@ -320,18 +333,18 @@ Liberty power is typical only.
      - Limit
      - SRAM macros, Liberty (mW)
    * - ``full`` (four layers, all 137 PRBs)
-     - 18.53
+     - 19.01
      - 100%
      -
      - 21.35
    * - ``partial`` (two layers on 69 of 137 PRBs)
-     - 9.13
-     - 49.28%
+     - 9.33
+     - 49.09%
      - 50%
      - 19.71
    * - ``idle`` (configured, no traffic)
      - 1.84
-     - 9.91%
+     - 9.70%
      - 15%
      - 1.22
 
@@ -339,10 +352,11 @@ The multiply-accumulate lanes fall to a third of their full-load power in the ``
 because their operand registers load only for an active layer on an enabled antenna. The clock
 tree does not fall as far. Its free-running buffers take 1.29 mW in every run, and the branches
 below the array and join root gates stay open for the whole read-out. More than half of the
-partial-load power is clock tree, and the margin under the limit is 0.13 mW. Clock power added
-in a later pass raises both runs, and 0.27 mW of it would reach the limit. The sign-off command's
-own total for the ``full`` run is 66.95 mW, with the macros at 3 mW each on top of their Liberty
-power.
+partial-load power is clock tree, and the margin under the limit is 0.17 mW on the twelfth pass.
+Clock power added in a later pass raises both runs, and about 0.35 mW of it would reach the
+limit. The sign-off command's
+own total for the ``full`` run on ``build/pass12`` is 67.45 mW (its ``power`` check), with the
+macros at 3 mW each on top of their Liberty power.
 
 Views
 -----
@@ -363,7 +377,7 @@ fails when a view does not load or disagrees with the others.
      - all
      - KLayout: top cell ``dlp``, shapes on M1 to M7, a label for every port, VDD and VSS on M9
    * - ``dlp.lef``
-     - Abstract, pins and obstructions as drawn (2.5 million shapes), VDD and VSS straps on M9
+     - Abstract, pins and obstructions as drawn (2.4 million shapes), VDD and VSS straps on M9
      - all
      - OpenROAD with the kit's technology and cell LEFs
    * - ``dlp_slow.lib``, ``dlp_typical.lib``, ``dlp_fast.lib``
@@ -383,8 +397,8 @@ fails when a view does not load or disagrees with the others.
      - all
      - OpenSTA, with the netlist and SPEF
 
-The netlist and SPEF, timed with ``dlp_func.sdc`` at SS, give a setup slack of -0.34 ps, against
-the flow's -0.3 ps on the same database. The port budgets in the SDC views refer to the register
+On ``build/pass12`` the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
+read-back, give a setup slack of +0.41 ps, against the flow's +0.4 ps in ``logs/6_final.log``. The port budgets in the SDC views refer to the register
 nearest the mean clock arrival by ``-reference_pin``, so they stay valid only with this netlist.
 
 The timing models are written from the functional constraints without driving cells, because a
@@ -398,12 +412,27 @@ Estimates and open points
 The SRAM macros have typical Liberty views only. These figures therefore rest on them and are
 estimates:
 
-- Every timing figure at SS and FF on a path through a macro, among them the paths into the join
-  buffer macros that hold the hold miss at FF. The constraints derate the macros by 10% for this.
+- Every timing figure at SS and FF on a path through a macro. The constraints derate the macros
+  by 10% for this.
 - The macro power in the power table and in the sign-off total.
 - The IR drop and its share of the limit, which take 3 mW per macro as the specification assumes.
 
 The kit has no layout for the SRAM macros, so ``dlp.gds`` holds them as empty cells, and the
-macro layouts must be merged before chip DRC and LVS. The eighth pass is not clean. Its detailed
-route left 2,692 violations, DRC and LVS fail on it, setup misses by 0.34 ps and hold at FF by
-6.8 ps, and slew is over the library's limit on 170 pins at SS.
+macro layouts must be merged before chip DRC and LVS.
+
+The sign-off run on ``build/pass12`` (``build/signoff/pass12_run/report.json``) fails. Its route
+has no violation, DRC (the deck on 88 of the die's 437 windows) and LVS pass, and slew and
+capacitance are within the library's limits at every corner. These items fail:
+
+- Hold at FF misses by 15.8 ps on one endpoint, ``m_axis_tready`` into
+  ``array.u_egress.departed_reg``, in both modes.
+- In the functional mode, port registers of ``clk`` stand more than the allowed 40.7 ps from
+  the mean clock arrival: one of 342 at SS and three at TT and FF. The worst is
+  ``array.u_egress.departed_reg``, at 41.5 ps (SS), 48.2 ps (TT) and 51.9 ps (FF).
+- Clock slew reaches 187.6 ps at TT on three clock pins, the worst that of
+  ``array.u_egress.departed_reg``, against 60 ps.
+
+The routing and faults checks also fail, for reasons outside the design. The routing check has a
+pending row under which nothing fails any more, and the fault runs look for the build in
+``build/dlp``. The final database's ECO stage (flow commit ffdea31) is aimed at these three port
+registers and their clock leaf.

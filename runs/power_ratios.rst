@@ -250,3 +250,20 @@ the detailed route, RTL 400da6e)::
 The partial ratio is 0.6 points lower than on the eighth pass. The two passes differ in grid,
 placement, tree and hold buffers, and the runs do not separate the causes. The margin, 0.25 mW,
 still rests on the clock network as described above.
+
+Routed and extracted: the twelfth pass
+--------------------------------------
+
+The power check's script on the twelfth pass's final database (``build/pass12``, RTL 400da6e), run
+directly because the make target would have rebuilt that database's ECO stage from a later
+commit::
+
+    power full     standard cells 19.0112 mW (internal 11.3687, switching 7.3401, leakage 0.3024), macros 21.3491 mW, 99.45% of pins annotated
+    power partial  standard cells 9.3327 mW (internal 5.7972, switching 3.2247, leakage 0.3108), macros 19.7075 mW, 99.45% of pins annotated
+    power idle     standard cells 1.8445 mW (internal 1.1917, switching 0.2942, leakage 0.3586), macros 1.2155 mW, 99.45% of pins annotated
+    PASS power_idle_ratio: 9.70%
+    PASS power_partial_ratio: 49.09%
+
+The partial ratio keeps 0.17 mW under its limit. Clock power added to both runs would use that up
+at about 0.35 mW, so the margin still rests on the clock network as described above. The group
+report was not run on this database.
