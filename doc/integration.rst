@@ -322,7 +322,8 @@ Power is computed at TT 0.7 V 25 C on the routed netlist with the flow's extract
 bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. Standard-cell figures exclude the SRAM
 macros, whose Liberty power is typical only. The figures are from the power check's script
 (``scripts/power_ratios.sh``, the script of ``make check-power``) run directly on
-``build/pass12``. ``make power-reports`` has not run on it.
+``build/pass12``, and the full reports from the script of ``make power-reports`` in its
+``reports/power``.
 
 .. list-table:: Power of the bench runs on ``build/pass12``
    :header-rows: 1

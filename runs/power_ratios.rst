@@ -265,5 +265,18 @@ commit::
     PASS power_partial_ratio: 49.09%
 
 The partial ratio keeps 0.17 mW under its limit. Clock power added to both runs would use that up
-at about 0.35 mW, so the margin still rests on the clock network as described above. The group
-report was not run on this database.
+at about 0.35 mW. The report script of ``make power-reports``, run directly on the same database
+(``reports/power/summary.rpt``), shows the same split as before, in mW at TT 0.7 V 25 C::
+
+                                        full   partial      idle  partial%     idle%
+      free-running clock buffers      1.2997    1.2997    1.2997   100.00%   100.00%
+      gated clock buffers             5.0139    3.5282    0.2139    70.37%     4.27%
+      registers                       3.4265    1.3646    0.1920    39.82%     5.60%
+      combinational                   8.9395    2.8582    0.1082    31.97%     1.21%
+      standard cells                 19.0132    9.3341    1.8445    49.09%     9.70%
+      array                          14.1398    5.2770    0.3132    37.32%     2.22%
+      join_writer                     1.7518    1.5471    0.0930    88.31%     5.31%
+
+The clock network is still more than half of the partial-load power, and the join writer, whose
+root gate is shared with the reader, still stays at 88%. The margin is thin for the reason given
+above, and a root gate of its own for the join writer remains the fix in the design.

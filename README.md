@@ -103,13 +103,12 @@ Open, each with its figure in `signoff/pending`:
 - `faults`: the planted-fault commands read `build/dlp`, and the twelfth pass ran in another
   build folder, so the clean runs before each fault failed. `make signoff` in the default folder
   does not meet this.
-- The partial-load power ratio has a thin margin (`runs/power_ratios.rst`), held up by the clock
-  of the join writer, whose root gate is shared with the reader.
 - One mutant survivor of the control draw (`busy` stuck at 0 in lane 3's flush choice, in the
   join writer) needs a C-plane message of another slot of the same parity that changes the PRB
   count in the middle of a symbol, which the bench does not produce.
-- `make power-reports` has not run on the twelfth pass, so the power groups in
-  `runs/power_ratios.rst` are the eighth pass's.
+- The partial-load ratio keeps only 0.17 mW under its limit (49.09%). More than half of that
+  power is clock network, and the join writer's branch stays at 88% because its root gate is
+  shared with the reader (`runs/power_ratios.rst`).
 - Release 1.0 is not made, since the design is not signed off, and `signoff run --release` has
   not been run.
 
