@@ -174,6 +174,11 @@ and 33 endpoints, nearly all of them deframer port registers, missed hold at FF 
     eco fast: setup WNS 180.8 TNS 0.0, hold WNS -13.1 TNS -265.4 (ps)
     parser.port_data[1]_reg/D (SDFHx1_ASAP7_75t_L)  358.48  345.37  -13.11 (VIOLATED)
 
+Sign-off's full run on ``build/pass12b`` had not finished when this record was written. Of what
+it had printed, ``routing`` passed every item (zero violations, no open, no short), ``drc``,
+``lvs``, ``electrical`` and ``ir`` passed, and ``clocks`` failed 2 of its 16 items, which had not
+been read. Its hold reports read -13.6 ps at FF and -0.1 ps at TT, the deframer misses above.
+
 Two changes follow from this and were not made in this pass. Hold repair must see the registers
 that the port moves touched, with only the moved clock buffers kept, and a join must not load
 one leaf with 30 registers. The tree stage will also cut wide leaves that carry a dummy load, with
