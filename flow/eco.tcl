@@ -194,9 +194,15 @@ proc clock_source_of {inst} {
 # correction. Buffers left without a load are removed. On the tenth pass the three free-clock
 # registers at the east end of the south edge joined gated leaves of m_axis_tdata registers,
 # which sign-off's equivalence check and the netlist bench caught.
-proc join_port_leaves {block registers limit} {
+# A register joins only where it would otherwise stand more than the limit off the mean, and a
+# clock net takes at most four joined registers. On the ECO rerun of the twelfth pass's route
+# (build/pass12b), with a limit of 30 ps, 30 deframer port registers at 30 to 36 ps joined the
+# clock net of parser.port_data[38]_reg, whose clock pins then reached 84 ps of slew at TT
+# against sign-off's 60 ps.
+proc join_port_leaves {block registers limit {max_joins 4}} {
   source /opt/signoff/sdc.tcl
   set dbu [$block getDbUnitsPerMicron]
+  set joins [dict create]
   set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
   set settled {}
   foreach register $registers {
@@ -231,6 +237,9 @@ proc join_port_leaves {block registers limit} {
         break
       }
       set net [[clock_pin_of [$block findInst $donor]] getNet]
+      if {[dict exists $joins [$net getName]] && [dict get $joins [$net getName]] >= $max_joins} {
+        continue
+      }
       $pin disconnect
       $pin connect $net
       dict set ::port_offset_correction $register [dict get $::port_offset_correction $donor]
@@ -238,6 +247,7 @@ proc join_port_leaves {block registers limit} {
       set after [mean_port_offset [list $register] $means]
       if {$after < $before && $after <= $limit && [mean_port_offset [list $donor] $means] <= $limit} {
         set joined $donor
+        dict incr joins [$net getName]
         puts [format "port register %s: from %.1f to %.1f ps off the mean on the clock net of %s, %.1f um away" \
           $register $before $after $donor $distance]
         break
@@ -555,7 +565,10 @@ if {!$null_eco} {
   balance_port_groups $block $port_regs 30.0
   balance_port_registers $block $port_regs 30.0
   balance_port_groups $block $port_regs 30.0
-  join_port_leaves $block $port_regs 30.0
+  # Sign-off holds port registers within 40.69 ps of the mean (5% of the period); the corrected
+  # estimate left every register of build/pass12b within 36.1 ps once routed, and sign-off's
+  # port register items passed there.
+  join_port_leaves $block $port_regs 36.0
   delay_early_registers $block $port_regs 30.0
   port_arrival_report $port_regs
 }
@@ -680,7 +693,11 @@ set_dont_touch [get_nets $port_nets]
 # global routes of those nets miss the moved pins, and in a trial on the ninth pass a register
 # resized by repair stopped the session with GRT-0703. Slew repair must see them free, since it
 # stops with RSZ-3006 when it cannot buffer in front of such a load.
+# Hold repair only puts buffers in front of a register's data inputs, so the registers among
+# those cells are set free for it: on build/pass12b, 33 deframer endpoints whose registers had
+# been moved to another clock net stayed short of hold at FF by up to 13.1 ps.
 set kept_cells {}
+set kept_registers {}
 dict for {name pins} [net_pins $block] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
     continue
@@ -689,6 +706,9 @@ dict for {name pins} [net_pins $block] {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
       lappend kept_cells $inst
+      if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        lappend kept_registers $inst
+      }
     }
   }
 }
@@ -706,10 +726,17 @@ if {!$null_eco} {
 foreach inst $kept_cells {
   $inst setDoNotTouch 1
 }
-puts "eco: [llength $kept_cells] cells on edited clock nets kept out of timing repair"
+puts "eco: [llength $kept_cells] cells on edited clock nets kept out of timing repair,\
+  [llength $kept_registers] registers among them free for hold repair"
 if {!$null_eco} {
   repair_step repair_timing -setup -setup_margin 0 -repair_tns 100
+  foreach inst $kept_registers {
+    $inst setDoNotTouch 0
+  }
   repair_step repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+  foreach inst $kept_registers {
+    $inst setDoNotTouch 1
+  }
 }
 unset_dont_touch [get_nets $port_nets]
 
