@@ -174,13 +174,32 @@ and 33 endpoints, nearly all of them deframer port registers, missed hold at FF 
     eco fast: setup WNS 180.8 TNS 0.0, hold WNS -13.1 TNS -265.4 (ps)
     parser.port_data[1]_reg/D (SDFHx1_ASAP7_75t_L)  358.48  345.37  -13.11 (VIOLATED)
 
-Sign-off's full run on ``build/pass12b`` had not finished when this record was written. Of what
-it had printed, ``routing`` passed every item (zero violations, no open, no short), ``drc``,
-``lvs``, ``electrical`` and ``ir`` passed, and ``clocks`` failed 2 of its 16 items, which had not
-been read. Its hold reports read -13.6 ps at FF and -0.1 ps at TT, the deframer misses above.
+Sign-off's full run on ``build/pass12b`` then finished. Every check but ``slack`` and ``clocks``
+passed, ``routing`` with zero violations. The port register items of ``clocks`` passed, and the
+joins show in its clock pin slew and in hold::
 
-Two changes follow from this and were not made in this pass. Hold repair must see the registers
-that the port moves touched, with only the moved clock buffers kept, and a join must not load
-one leaf with 30 registers. The tree stage will also cut wide leaves that carry a dummy load, with
-the dummy load left on the driver, when a pass next runs from the tree. That change was not made here, because it would start the pass again from
-the tree stage.
+    fail slew/func/TT: 84.133 ps (at most 60), parser.port_data[1]_reg/CLK; 25 of 13799 pins over
+    fail hold/func/FF: -0.013564 ns (at least 0), s_axis_tdata[1] to parser.port_data[1]_reg/D; 33 of 29257 endpoints miss, by 0.278 ns in all
+    fail hold/func/TT: -9.4e-05 ns (at least 0), parser.port_data[34]_reg/QN to parser.port_data[35]_reg/SI; 1 of 29257 endpoints miss
+
+The hold repair was then run again on the ECO database of ``build/pass12b`` with the stage's
+extraction read at both corners, once with the 64 deframer port registers held as dont_touch and
+once without. Held, repair stopped at the first of them::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'parser.port_data\[34\]_reg/QN'.
+
+The stage catches that error, and its log on ``build/pass12b`` shows that hold repair had ended
+there (``eco: repair_timing -hold stopped: RSZ-3009``) with nothing done for the joined registers. Free, it added 72 cells and took hold at FF from -13.1 to +5.1 ps::
+
+    ht fast: setup WNS 180.8 TNS 0.0, hold WNS -13.1 TNS -265.4 (ps)
+    ht fast: setup WNS 180.8 TNS 0.0, hold WNS 5.1 TNS 0.0 (ps)
+
+Two changes to the ECO stage follow from this (7e13cae). Registers on edited clock nets are free
+during hold repair and held again for the setup repairs after it, and a register joins another
+clock net only when it stands more than 36 ps off the mean on the corrected estimate, with at
+most four joins on one net. On ``build/pass12b`` no register stood over 36.0 ps once the leaf was
+cut, so none would have joined.
+
+The tree stage should also cut wide leaves that carry a dummy load, with the dummy load left on
+the driver. That change was kept out of the thirteenth pass, so that the pass repeats the twelfth
+exactly up to the detailed route and the ECO stage's cut handles the leaf.
