@@ -104,8 +104,14 @@ Open, each with its figure in `signoff/pending`:
   build folder, so the clean runs before each fault failed. `make signoff` in the default folder
   does not meet this.
 - One mutant survivor of the control draw (`busy` stuck at 0 in lane 3's flush choice, in the
-  join writer) needs a C-plane message of another slot of the same parity that changes the PRB
-  count in the middle of a symbol, which the bench does not produce.
+  join writer, `rtl/dlp_join_lane.sv` line 78). It lets the lane flush a word in the cycle that
+  stores into it, which can happen only when a half's PRB count drops below a layer's position
+  while a section is stored. That needs the C-plane message of slot n + 2 while slot n still
+  fills the join buffer, which the interface specification lists as not supported and the
+  reference model refuses. A probe bench with that traffic, outside the repository, gave the
+  same output data with the mutant, and the symbol's first beat one cycle later. A counter of
+  the condition in a copy of the bench read zero in all twelve runs. No case was added, since
+  the specification gives no timing for that traffic. The bars pass with it (19 of 20).
 - The partial-load ratio keeps only 0.17 mW under its limit (49.09%). More than half of that
   power is clock network, and the join writer's branch stays at 88% because its root gate is
   shared with the reader (`runs/power_ratios.rst`).
