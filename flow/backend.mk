@@ -16,7 +16,10 @@ $(DLP_STAMPS)/detail_route.sha1: FORCE $(DLP_BUILD)/6_0_global_route.odb $(DLP_S
 $(DLP_STAMPS)/eco.sha1: FORCE $(DLP_BUILD)/6_1_route.odb $(DLP_STAGE) $(DLP_FLOW)/eco.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD) $(DLP_ECO_ROUTE_ITERATIONS))
 
-$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
+$(DLP_STAMPS)/eco_hold.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_FLOW)/eco_hold.tcl $(DLP_SDC)
+	$(call dlp_stamp,$(DLP_OPENROAD))
+
+$(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_3_eco_hold.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 # SCAN, CLOCK TREE AND ROUTING
@@ -25,7 +28,7 @@ scan: $(DLP_BUILD)/4_2_scan.odb
 cts: $(DLP_BUILD)/5_cts.odb
 global_route: $(DLP_BUILD)/6_0_global_route.odb
 route: $(DLP_BUILD)/6_1_route.odb
-eco: $(DLP_BUILD)/6_2_eco.odb
+eco: $(DLP_BUILD)/6_3_eco_hold.odb
 final: $(DLP_BUILD)/6_final.gds
 
 $(DLP_BUILD)/4_2_scan.odb: $(DLP_STAMPS)/scan.sha1
@@ -50,6 +53,9 @@ $(DLP_BUILD)/6_1_route.odb: $(DLP_STAMPS)/detail_route.sha1
 DLP_ECO_ROUTE_ITERATIONS ?= 30
 $(DLP_BUILD)/6_2_eco.odb: $(DLP_STAMPS)/eco.sha1
 	$(call dlp_openroad,eco.tcl,6_2_eco,DLP_ECO_ROUTE_ITERATIONS=$(DLP_ECO_ROUTE_ITERATIONS))
+
+$(DLP_BUILD)/6_3_eco_hold.odb: $(DLP_STAMPS)/eco_hold.sha1
+	$(call dlp_openroad,eco_hold.tcl,6_3_eco_hold)
 
 $(DLP_BUILD)/6_final.odb $(DLP_BUILD)/6_final.def $(DLP_BUILD)/6_final.v $(DLP_BUILD)/6_final.spef &: $(DLP_STAMPS)/final.sha1
 	$(call dlp_openroad,finish.tcl,6_final)

@@ -1,6 +1,6 @@
 source $::env(DLP_ROOT)/flow/session.tcl
 source $::env(DLP_ROOT)/flow/stage.tcl
-read_stage 6_2_eco
+read_stage 6_3_eco_hold
 set ::clock_tree_built 1
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 set report $build/reports
@@ -12,8 +12,8 @@ file mkdir $report
 # of the three flavors are the same. The setup residue is repaired before routing instead.
 # The constraints are read again after the wires, since the port budgets count from the clock
 # pin nearest the mean arrival at the time they are read.
-read_spef -corner slow $build/6_2_eco.spef
-read_spef -corner fast $build/6_2_eco.spef
+read_spef -corner slow $build/6_3_eco_hold.spef
+read_spef -corner fast $build/6_3_eco_hold.spef
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 timing_summary routed
 
