@@ -173,6 +173,18 @@ corrected estimate.
      - 554
      - 0 (pass 6)
      - about 30 min
+   * - thirteenth pass, one join, registers free for hold repair
+     - 1,348
+     - 818
+     - 549
+     - 0 (pass 6)
+     - 33 min
+   * - thirteenth pass, post-route hold stage (38 buffers, 76 nets)
+     - 0
+     - 1
+     - 0
+     - 0 (pass 1)
+     - 31 min
 
 On the twelfth pass (``build/pass12``, ECO stage of c7d3f3e) the detailed route that the stage
 starts from had 1,348 violations after the router's second pass, and the ECO route reached zero
@@ -187,3 +199,38 @@ in its seventh pass, 34 minutes on fourteen threads (``reports/6_2_eco_drc.rpt``
     [INFO DRT-0199]   Number of violations = 0.
 
 The section table's gap below the join-buffer row removed the tenth pass's last marker.
+
+Post-route hold stage
+---------------------
+
+The thirteenth pass (``make signoff`` from a clean build folder at 7e13cae, ``build/dlp`` of a
+fresh clone) repeated the twelfth exactly up to the detailed route (15,102 violations after the
+router's first pass, 1,348 after its second). Its ECO stage freed the registers on edited clock
+nets for hold repair, which inserted 25 hold buffers and ended at +5 ps on the stage's estimate.
+Once routed, the stage's own extraction read 18 deframer inputs short of hold at FF::
+
+    eco slow: setup WNS 0.4 TNS 0.0, hold WNS 22.9 TNS 0.0 (ps)
+    eco fast: setup WNS 180.8 TNS 0.0, hold WNS -4.8 TNS -35.8 (ps)
+    parser.port_data[46]_reg/D (SDFHx1_ASAP7_75t_L)  342.10  337.29   -4.81 (VIOLATED)
+
+The repair before the ECO route judges hold on wires that the moved clock pins and the new
+buffers do not have yet, so the route itself moves these paths by a few ps. A stage of its own
+(``flow/eco_hold.tcl``, 5542730) now follows the ECO stage. It reads the ECO route's extraction,
+repairs hold in both modes with a 5 ps margin, places only the new cells and routes only the nets
+that they touch. On the thirteenth pass's ECO database (``build/pass13``, a copy of the clean
+run's folder up to the ECO stage)::
+
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    eco_hold: 38 cells added, 76 nets routed again
+    eco_hold slow: setup WNS 0.4 TNS 0.0, hold WNS 22.9 TNS 0.0 (ps)
+    eco_hold fast: setup WNS 180.8 TNS 0.0, hold WNS 5.0 TNS 0.0 (ps)
+
+The router's first pass still walks the whole die, so the stage took 31 minutes for 76 nets.
+
+The clean run had gone on to finishing, the views and sign-off with the -4.8 ps. Its sign-off was
+stopped once ``lock``, ``size``, ``design``, ``structure``, ``bench``, ``crossings``,
+``coverage``, ``equiv``, ``mutants`` and ``placement`` had passed, to leave the hold stage's
+router the memory (some 29 GB of the machine's 47). ``make signoff`` then ran in ``build/pass13``
+at 5542730 and rebuilt only the hold stage's successors: finishing, the views, sign-off and the
+project's own checks.
+
