@@ -7,12 +7,13 @@ edge. Its register ring and clock pins are on the north edge. The chip places fo
 per carrier. The function, clocks and floorplan are in the Crewel-DLP block plan, and the ports,
 message formats and registers in the Crewel-DLP interface specification.
 
-The block is not signed off. The figures below come from the twelfth pass, in the build folder
-``build/pass12`` (RTL 400da6e). Its stages up to the detailed route were run by ``make signoff``
-from flow commit 056c7c6, and its ECO stage is that of commit c7d3f3e. The view read-back and the
-power check ran on it by their scripts directly. A rerun of the ECO stage on the same route from
-commit ffdea31 (``build/pass12b``) is not described here. Each table names the file or check that
-produced it.
+The block is signed off. Sign-off gives ``SIGNOFF PASS`` on the thirteenth pass, in the build
+folder ``build/pass13`` (RTL 400da6e, flow commit 5542730). The port budgets, power and sign-off
+figures below come from that pass. The pin positions, grid, IR drop and clock insertion tables
+come from the twelfth pass (``build/pass12``), whose placement, grid and tree the thirteenth
+repeats exactly; the thirteenth pass's views give the same FF ``clk`` latency within 5.5 ps
+(319.1 ps against 324.6 ps) and the same IR drop (0.787% and 0.697%). Each table names the file
+or check that produced it.
 
 Since the eighth pass, the ninth pass (RTL 400da6e) changed three things that an integrator sees.
 The M5 and M6 straps are at 5.4 um, so the block's own IR drop is higher. Each core scan chain
@@ -205,10 +206,10 @@ Port budgets
 
 The specification gives the budget outside the block. The slack left is the worst of each
 interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views of
-``build/pass12`` read back by ``scripts/check_views.sh``, the script of ``make check-views``, run
-directly on that build (``checks/direct/views.log``). Hold at FF is not in this table.
+``build/pass13`` read back by ``scripts/check_views.sh`` in ``make signoff``. Hold at FF is not in
+this table.
 
-.. list-table:: Port budgets, view read-back on ``build/pass12``
+.. list-table:: Port budgets, view read-back on ``build/pass13``
    :header-rows: 1
 
    * - Interface
@@ -217,39 +218,40 @@ directly on that build (``checks/direct/views.log``). Hold at FF is not in this 
      - Hold slack (ps)
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (in)
      - 330
-     - 34.1
-     - 64.7
+     - 36.4
+     - 62.0
    * - ``s_axis_tready`` (out)
      - 330
-     - 189.3
-     - 207.0
+     - 192.1
+     - 209.8
    * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` (out)
      - 410
-     - 35.0
-     - 117.6
+     - 37.9
+     - 121.0
    * - ``m_axis_tready`` (in)
      - 410
-     - 57.2
-     - 72.5
+     - 50.9
+     - 103.7
    * - ``ring_in_data``, ``ring_in_valid``
      - 9,000
      - 10,786
-     - 22.0
+     - 21.9
    * - ``ring_out_data``, ``ring_out_valid``
      - 9,000
      - 10,531
      - 158.5
    * - ``scan_in`` (functional mode)
      - 330
-     - 195.6
-     - 41.5
+     - 193.2
+     - 41.2
    * - ``scan_out`` (functional mode)
      - 330
-     - 90.2
+     - 92.7
      - 196.0
 
-Sign-off's ``slack`` check on ``build/pass12`` finds no hold miss at SS, the worst endpoint in the
-functional mode having 22.0 ps (``ring_in_data[6]``). ``m_axis_tuser[5:4]`` are constant zero,
+Sign-off's ``slack`` check on ``build/pass13`` finds no hold miss at any corner. The worst
+endpoints in the functional mode have 21.9 ps at SS (``ring_in_data[6]``), 14.5 ps at TT and
+5.0 ps at FF, both on scan paths (into the join writer at TT and the section rows at FF). ``m_axis_tuser[5:4]`` are constant zero,
 because ``symbolId`` never exceeds 13.
 In scan shift every port has a quarter of the 8 ns period outside the block.
 
@@ -321,11 +323,10 @@ Power
 Power is computed at TT 0.7 V 25 C on the routed netlist with the flow's extraction, from the
 bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. Standard-cell figures exclude the SRAM
 macros, whose Liberty power is typical only. The figures are from the power check's script
-(``scripts/power_ratios.sh``, the script of ``make check-power``) run directly on
-``build/pass12``, and the full reports from the script of ``make power-reports`` in its
-``reports/power``.
+(``scripts/power_ratios.sh``, the script of ``make check-power``) in ``make signoff`` on
+``build/pass13``, and the full reports from ``make power-reports`` in its ``reports/power``.
 
-.. list-table:: Power of the bench runs on ``build/pass12``
+.. list-table:: Power of the bench runs on ``build/pass13``
    :header-rows: 1
 
    * - Run
@@ -334,29 +335,29 @@ macros, whose Liberty power is typical only. The figures are from the power chec
      - Limit
      - SRAM macros, Liberty (mW)
    * - ``full`` (four layers, all 137 PRBs)
-     - 19.01
+     - 19.03
      - 100%
      -
      - 21.35
    * - ``partial`` (two layers on 69 of 137 PRBs)
-     - 9.33
-     - 49.09%
+     - 9.35
+     - 49.13%
      - 50%
      - 19.71
    * - ``idle`` (configured, no traffic)
-     - 1.84
-     - 9.70%
+     - 1.86
+     - 9.77%
      - 15%
      - 1.22
 
 The multiply-accumulate lanes fall to a third of their full-load power in the ``partial`` run,
 because their operand registers load only for an active layer on an enabled antenna. The clock
-tree does not fall as far. Its free-running buffers take 1.29 mW in every run, and the branches
+tree does not fall as far. Its free-running buffers take 1.32 mW in every run, and the branches
 below the array and join root gates stay open for the whole read-out. More than half of the
-partial-load power is clock tree, and the margin under the limit is 0.17 mW on the twelfth pass.
+partial-load power is clock tree, and the margin under the limit is 0.165 mW on the thirteenth pass.
 Clock power added in a later pass raises both runs, and about 0.35 mW of it would reach the
 limit. The sign-off command's
-own total for the ``full`` run on ``build/pass12`` is 67.45 mW (its ``power`` check), with the
+own total for the ``full`` run on ``build/pass13`` is 67.47 mW (its ``power`` check), with the
 macros at 3 mW each on top of their Liberty power.
 
 Views
@@ -398,7 +399,7 @@ fails when a view does not load or disagrees with the others.
      - all
      - OpenSTA, with the netlist and SPEF
 
-On ``build/pass12`` the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
+On ``build/pass13`` the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
 read-back, give a setup slack of +0.41 ps, against the flow's +0.4 ps in ``logs/6_final.log``. The port budgets in the SDC views refer to the register
 nearest the mean clock arrival by ``-reference_pin``, so they stay valid only with this netlist.
 
@@ -421,19 +422,8 @@ estimates:
 The kit has no layout for the SRAM macros, so ``dlp.gds`` holds them as empty cells, and the
 macro layouts must be merged before chip DRC and LVS.
 
-The sign-off run on ``build/pass12`` (``build/signoff/pass12_run/report.json``) fails. Its route
-has no violation, DRC (the deck on 88 of the die's 437 windows) and LVS pass, and slew and
-capacitance are within the library's limits at every corner. These items fail:
-
-- Hold at FF misses by 15.8 ps on one endpoint, ``m_axis_tready`` into
-  ``array.u_egress.departed_reg``, in both modes.
-- In the functional mode, port registers of ``clk`` stand more than the allowed 40.7 ps from
-  the mean clock arrival: one of 342 at SS and three at TT and FF. The worst is
-  ``array.u_egress.departed_reg``, at 41.5 ps (SS), 48.2 ps (TT) and 51.9 ps (FF).
-- Clock slew reaches 187.6 ps at TT on three clock pins, the worst that of
-  ``array.u_egress.departed_reg``, against 60 ps.
-
-The routing and faults checks also fail, for reasons outside the design. The routing check has a
-pending row under which nothing fails any more, and the fault runs look for the build in
-``build/dlp``. The final database's ECO stage (flow commit ffdea31) is aimed at these three port
-registers and their clock leaf.
+The sign-off run on ``build/pass13`` gives ``SIGNOFF PASS``. Its route has no violation, DRC
+(the deck on 88 of the die's 437 windows) and LVS pass, slew and capacitance are within the
+library's limits at every corner, every port register is within 31.6 ps of the mean clock
+arrival against 40.7 ps, and the worst clock pin slew is 52.6 ps at TT against 60 ps. Setup at SS
+has 0.4 ps of margin.

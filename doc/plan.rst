@@ -317,8 +317,12 @@ registers have no leaf gate, and the IFFT stream's registers and the spare entry
 every port register over its pin, so that the tree's leaf nets there arrive within about 25 ps of each
 other. The tree stage hangs each port branch on the net of its delay chain that brings it nearest
 the mean arrival. After routing, the ECO stage does so again on extracted wires, then moves leaf
-buffers whose loads are all port registers, then single registers, so that every port register
-ends within 30 ps of the mean on its own estimate.
+buffers whose loads are all port registers, cuts a port leaf wider than 100 um, and moves single
+registers, so that every port register ends within about 36 ps of the mean on its own estimate,
+against sign-off's 40.69 ps. A register joins a neighbour's leaf only past 36 ps, at most four to
+a leaf, to keep that leaf's clock pin slew. The ECO stage's hold repair runs before its route, and
+a last stage repairs the few ps of hold that the routed wires take away, routing only the nets of
+its buffers.
 
 Floorplan
 ---------

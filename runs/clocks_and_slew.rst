@@ -203,3 +203,41 @@ cut, so none would have joined.
 The tree stage should also cut wide leaves that carry a dummy load, with the dummy load left on
 the driver. That change was kept out of the thirteenth pass, so that the pass repeats the twelfth
 exactly up to the detailed route and the ECO stage's cut handles the leaf.
+
+The thirteenth pass's port registers
+------------------------------------
+
+The thirteenth pass repeats the twelfth to the detailed route, and its ECO stage (7e13cae) cut
+the wide leaf as in ``build/pass12b``. One register stood past the new join limit, and joined a
+neighbour's leaf::
+
+    port register parser.port_data\[2\]_reg: from 36.0 to 23.5 ps off the mean on the clock net of parser.port_data\[34\]_reg, 21.2 um away
+    eco: 66 cells on edited clock nets kept out of timing repair, 34 registers among them free for hold repair
+
+After the ECO route and the post-route hold stage (``build/pass13``, 5542730), sign-off's
+``clocks`` passed all 16 items::
+
+    port_skew/func/SS/clk 0.03142 ns (at most 0.04069), parser.port_data[1]_reg/CLK at 0.4713, mean 0.4398; 0 of 342 port registers over
+    port_skew/func/FF/clk 0.031577 ns (at most 0.04069), parser.port_data[3]_reg/CLK at 0.3142, mean 0.2826; 0 of 342 port registers over
+    slew/func/TT 52.606 ps (at most 60), array.u_egress.m_axis_tdata[125]_reg/CLK; 0 of 13799 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Twelfth pass
+     - Twelfth, ECO again (``pass12b``)
+     - Thirteenth pass
+   * - Worst port register, FF (ps from the mean)
+     - 51.9 (3 over)
+     - within 40.69
+     - 31.6
+   * - Clock pin slew, TT (ps)
+     - 187.6 (3 over)
+     - 84.1 (25 over)
+     - 52.6
+   * - Hold, FF (ps)
+     - -15.8
+     - -13.6
+     - +5.0
+

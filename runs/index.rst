@@ -268,3 +268,24 @@ means the stage did not produce the figure.
      - 0
      - -
      - ``clocks_and_slew.rst``
+   * - thirteenth pass: one join at most past 36 ps, registers on moved clock pins free for hold repair
+     - 7e13cae from a clean build folder of a fresh clone (RTL 400da6e), ``make signoff``
+     - repeats the twelfth to the detailed route (15,102 then 1,348), ECO route to 0 violations; hold at FF -4.8 ps on the flow's extraction of the ECO route, on 18 deframer inputs; sign-off stopped early to free memory
+     - +0.4
+     - 0
+     - -4.8
+     - 0
+     - 0
+     - -
+     - ``eco_route.rst``
+   * - thirteenth pass with the post-route hold stage
+     - 5542730 on the ECO database of the clean run, ``make signoff`` in ``build/pass13``
+     - hold stage (38 buffers, route to 0 violations), fill, extraction, GDS, views, sign-off, own checks; ``SIGNOFF PASS``, port registers within 31.6 ps of the mean, clock pin slew 52.6 ps at TT, hold +5.0 ps at FF
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,978
+     - ``eco_route.rst``, ``clocks_and_slew.rst``
+

@@ -280,3 +280,31 @@ at about 0.35 mW. The report script of ``make power-reports``, run directly on t
 The clock network is still more than half of the partial-load power, and the join writer, whose
 root gate is shared with the reader, still stays at 88%. The margin is thin for the reason given
 above, and a root gate of its own for the join writer remains the fix in the design.
+
+Routed and extracted: the thirteenth pass
+-----------------------------------------
+
+The power check of ``make signoff`` on the thirteenth pass's final database (``build/pass13``,
+flow commit 5542730, RTL 400da6e)::
+
+    power full     standard cells 19.0264 mW (internal 11.3838, switching 7.3401, leakage 0.3025), macros 21.3491 mW, 99.45% of pins annotated
+    power partial  standard cells 9.3476 mW (internal 5.8121, switching 3.2246, leakage 0.3109), macros 19.7075 mW, 99.45% of pins annotated
+    power idle     standard cells 1.8592 mW (internal 1.2064, switching 0.2941, leakage 0.3587), macros 1.2155 mW, 99.45% of pins annotated
+    PASS power_idle_ratio: 9.77%
+    PASS power_partial_ratio: 49.13%
+
+The report of ``make power-reports`` in the same run (``reports/power/summary.rpt``), in mW at TT
+0.7 V 25 C::
+
+                                        full   partial      idle  partial%     idle%
+      free-running clock buffers      1.3169    1.3169    1.3169   100.00%   100.00%
+      gated clock buffers             5.0139    3.5282    0.2139    70.37%     4.27%
+      registers                       3.4240    1.3621    0.1895    39.78%     5.53%
+      combinational                   8.9399    2.8584    0.1083    31.97%     1.21%
+      standard cells                 19.0283    9.3490    1.8593    49.13%     9.77%
+      join_writer                     1.7518    1.5471    0.0930    88.31%     5.31%
+
+The ECO stages' few clock buffer copies and 63 hold buffers raised the free-running clock power by
+0.017 mW against the twelfth pass, and the partial ratio moved from 49.09% to 49.13%. The margin
+under the limit is now 0.165 mW of standard-cell power at partial load. It rests on the clock
+network as described above, and the join writer's shared root gate remains the fix in the design.

@@ -9,9 +9,9 @@ macros.
 
 ![Routed design](runs/routed.png)
 
-*The twelfth pass's final database (RTL 400da6e, `make signoff` in `build/pass12` from commit
-056c7c6, ECO stage of c7d3f3e): the nine SRAM macros, the signal wires, and the stream ports along
-the south edge. Written by `flow/finish.tcl` from `6_final.odb`.*
+*The thirteenth pass's final database (RTL 400da6e, flow commit 5542730, `build/pass13`): the nine
+SRAM macros, the signal wires, and the stream ports along the south edge. Written by
+`flow/finish.tcl` from `6_final.odb`.*
 
 The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,45 +20,47 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 
 ## Targets and results
 
-The design is not signed off. On the best routed database the sign-off command passes every
-design check but two, `slack` and `clocks`, both on the same three registers at the east end of
-the south edge (`departed`, `m_axis_tvalid` and `spare_valid`). Its verdict was `SIGNOFF FAIL`,
-because two further items failed for reasons outside the design (a stale pending row and the
-planted-fault commands' build folder, below). Each of these is now a row of `signoff/pending`.
-The outline is fixed at 226.422 by 181.980 um (die 228.582 by 184.140 um).
+The design is signed off: `signoff run signoff/dlp.toml` gives `SIGNOFF PASS` on the thirteenth
+layout pass, with 29 checks passed and `frozen`, `antenna`, `rebuilt`, `levels` and `record` not
+applicable, and `signoff/pending` empty. The outline is fixed at 226.422 by 181.980 um (die
+228.582 by 184.140 um).
 
-The figures below come from the twelfth layout pass, RTL 400da6e: `make signoff` from a clean
-build folder at commit 056c7c6 (`build/pass12`), whose ECO stage ran from commit c7d3f3e, the
-flow files of the other stages being the same at both commits. Sign-off ran in full on it, and
-`runs/signoff.csv` was written by that run (`signoff run --record`). The run records are
-`runs/eco_route.rst` and `runs/clocks_and_slew.rst`, and the runs table is `runs/index.rst`.
-Timing is in `func` and `shift` at SS 0.63 V 100 C (setup) and at SS, TT and FF (hold), on
-sign-off's own extraction. The project's own checks were run on this database by their scripts
-directly (`build/pass12/checks/`), because the make targets would have rebuilt the ECO stage from
-the later commits.
+The thirteenth pass, RTL 400da6e, was built in two parts. `make signoff` in a clean build folder
+of a fresh clone at commit 7e13cae repeated the twelfth pass exactly to the detailed route and ran
+the reworked ECO stage, whose routed database missed hold at FF by 4.8 ps. Commit 5542730 added
+the post-route hold stage, and `make signoff DLP_BUILD=build/pass13` on a copy of that folder
+rebuilt the hold stage and everything after it (every other stage's inputs are the same at both
+commits, so make kept them). Its own sign-off run failed only on the three pending rows that the
+pass had made stale, and was stopped. Sign-off then ran again in full with the rows removed
+(`signoff run signoff/dlp.toml -D build=build/pass13 --record`), and `runs/signoff.csv` was
+written by that run. No single unattended `make signoff` from a clean checkout at 5542730 has
+been run. The run records are `runs/eco_route.rst` and `runs/clocks_and_slew.rst`, and the runs
+table is `runs/index.rst`. Timing is in `func` and `shift` at SS 0.63 V 100 C (setup) and at
+SS, TT and FF (hold), on sign-off's own extraction. The project's own checks ran by
+`make signoff` on the same database.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Throughput | at most 16 cycles per RE | 16.000; the bench also checks that the REs of a symbol leave exactly 16 cycles apart | bench `full`, sign-off run twelfth pass |
+| Throughput | at most 16 cycles per RE | 16.000; the bench also checks that the REs of a symbol leave exactly 16 cycles apart | bench `full`, sign-off run thirteenth pass |
 | First result after join-buffer read | at most 15 cycles | 14 by design, RTL assertion holds in all bench runs | bench |
-| Core clock, setup | 813.8 ps, WNS >= 0 | +0.4 ps at SS (`parser.section_rows.found_reg` into a clock gate enable); +5.5 ns in `shift` | sign-off, twelfth pass |
-| Hold, `func` and `shift`, SS, TT and FF | >= 0 | +22.0 ps at SS and +12.3 ps at TT; -15.8 ps at FF on one endpoint, `m_axis_tready` into `departed` (open) | sign-off, twelfth pass |
-| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | 339 of 342 within; `departed`, `m_axis_tvalid` and `spare_valid` up to 41.5 ps at SS, 48.2 ps at TT and 51.9 ps at FF (open) | sign-off, twelfth pass |
-| Clock pin slew | at most 60 ps at TT (ASAP7) | 13,796 of 13,799 pins within; the same three registers at 187.6 ps, at the far end of a 200 um leaf (open) | sign-off, twelfth pass |
-| Slew and capacitance | Liberty limits (320 ps) | no pin over in any corner or mode; worst 257 ps at SS | sign-off, twelfth pass |
-| Detailed routing | no violation | 0 violations, no open and no short; `drc` has no rule beyond a stock block's, `lvs` is clean | sign-off `routing`, `drc`, `lvs`, twelfth pass |
-| Cells | about 50,000 (ceiling 100,000) | 60,222 at synthesis; 56,360 after routing without buffers and ties, 67,294 placed standard cells | sign-off `size`, twelfth pass |
-| Utilization | 53% | 52.83% of the fixed core from the synthesized area | own floorplan check, twelfth pass |
-| Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | own floorplan check, twelfth pass |
-| SLVT share | at most 28% of cells | 12.96% of the routed design's cells | own SLVT check, twelfth pass |
-| Flops behind clock gates | at least 85% | 99.22% of flops in the synthesized and the routed design | own gating check, twelfth pass |
-| Mutants caught | 85% overall, 70% in control | 30 of 30, 19 of 20 | sign-off `mutants`, twelfth pass |
-| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches | sign-off `coverage`, twelfth pass |
-| Static IR drop | 2% per rail | 0.79% on VDD and 0.70% on VSS at the bench's full load (67.45 mW at TT) | sign-off `ir`, twelfth pass |
-| Idle and partial-load power | 15% and 50% of full load | 9.70% and 49.09% on the routed, extracted netlist | own power check, twelfth pass, `runs/power_ratios.rst` |
-| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops | own scan flush check, twelfth pass |
-| Control outputs known after reset | none unknown | passes on the synthesized netlist | own four-state check, twelfth pass |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL` as run: `slack` and `clocks` on the three registers above, `routing` on a stale pending row, `faults` because the run's build folder was not `build/dlp`; see below | twelfth pass |
+| Core clock, setup | 813.8 ps, WNS >= 0 | +0.4 ps at SS (`parser.section_rows.found_reg` into a clock gate enable); +5.5 ns in `shift` | sign-off, thirteenth pass |
+| Hold, `func` and `shift`, SS, TT and FF | >= 0 | +21.9 ps at SS, +14.5 ps at TT, +5.0 ps at FF | sign-off, thirteenth pass |
+| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | all 342 within; worst 31.6 ps at FF (`parser.port_data[3]`) | sign-off, thirteenth pass |
+| Clock pin slew | at most 60 ps at TT (ASAP7) | 52.6 ps worst of 13,799 pins | sign-off, thirteenth pass |
+| Slew and capacitance | Liberty limits (320 ps) | no pin over in any corner or mode; worst 257 ps at SS | sign-off, thirteenth pass |
+| Detailed routing | no violation | 0 violations, no open and no short; `drc` has no rule beyond a stock block's, `lvs` is clean | sign-off `routing`, `drc`, `lvs`, thirteenth pass |
+| Cells | about 50,000 (ceiling 100,000) | 60,222 at synthesis; 56,360 after routing without buffers and ties, 67,336 placed standard cells | sign-off `size`, thirteenth pass |
+| Utilization | 53% | 52.83% of the fixed core from the synthesized area | own floorplan check, thirteenth pass |
+| Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | own floorplan check, thirteenth pass |
+| SLVT share | at most 28% of cells | 12.96% of the routed design's cells | own SLVT check, thirteenth pass |
+| Flops behind clock gates | at least 85% | 99.22% of flops in the synthesized and the routed design | own gating check, thirteenth pass |
+| Mutants caught | 85% overall, 70% in control | 30 of 30, 19 of 20 | sign-off `mutants`, thirteenth pass |
+| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches | sign-off `coverage`, thirteenth pass |
+| Static IR drop | 2% per rail | 0.79% on VDD and 0.70% on VSS at the bench's full load (67.47 mW at TT) | sign-off `ir`, thirteenth pass |
+| Idle and partial-load power | 15% and 50% of full load | 9.77% and 49.13% on the routed, extracted netlist | own power check, thirteenth pass, `runs/power_ratios.rst` |
+| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops | own scan flush check, thirteenth pass |
+| Control outputs known after reset | none unknown | passes on the synthesized netlist | own four-state check, thirteenth pass |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed, 5 not applicable) | sign-off run on `build/pass13`, thirteenth pass |
 
 ## What is closed and what is open
 
@@ -72,37 +74,30 @@ Closed:
   branches) above their bars, and in CI.
 - Constraints of both modes; synthesis, floorplan, power grid, placement, scan stitching, the
   clock tree and global route without overflow; detailed routing, 1,348 violations after the main
-  router's second pass; the ECO stage in the chain, whose route ends at zero violations.
-- On the twelfth pass, these checks of the sign-off command pass: `lock`, `design`, `size`,
-  `structure`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `rtl`, `crossings`,
-  `placement`, `macros`, `grid`, `power`, `ir`, `drc`, `lvs`, `corners`, `parasitics`,
-  `electrical`, `sdc`, `constrained`, `exceptions` and `goals` (25). `routing` passes every rule,
-  open and short item. `antenna` has nothing to judge, since the kit has no antenna rules.
-- The project's own checks on the same database: floorplan and pins, SLVT share, gating share,
-  four-state reset, scan flush and power ratios. Each was seen to fail on a planted fault under
-  `tests/faults/` on an earlier pass; sign-off's `faults` check could not repeat that here.
+  router's second pass; the ECO stage, whose route ends at zero violations, and the post-route
+  hold stage, both in the chain.
+- Sign-off on the thirteenth pass: `SIGNOFF PASS`, every check passed or not applicable, with no
+  pending row. `antenna` has nothing to judge, since the kit has no antenna rules. The planted
+  faults of `faults` (own checks seen to fail on a bad input) passed there, with `build/dlp`
+  pointing at the pass.
+- The project's own checks on the same database, run by `make signoff`: floorplan and pins, SLVT
+  share, gating share, four-state reset, scan flush and power ratios.
 - The hand-off views (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each
-  mode) and their read-back, in which the netlist and SPEF give the flow's setup slack within
-  0.01 ps.
+  mode), built by `make signoff` on the thirteenth pass, and their read-back (`make check-views`).
+  The figures of `doc/integration.rst` come from the twelfth pass except where a table names the
+  thirteenth.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- `departed`, `m_axis_tvalid` and `spare_valid`. The tree builder put them on one free-clock leaf
-  with nine deframer port registers 200 um to the west, and gave that leaf a dummy load, so the
-  tree stage's cut of wide leaves skipped it. Their clock arrives 41.5 to 51.9 ps after the mean
-  (limit 40.7 ps), with 187.6 ps of slew at TT (limit 60 ps), and `m_axis_tready` into
-  `departed` misses hold by 15.8 ps at FF. The ECO stage now cuts such leaves (commits 9fdad7d
-  and ffdea31). Its rerun on the same route (`build/pass12b`) brought every port register
-  within 36.1 ps of the mean and cleared the three registers' hold, on the flow's own
-  extraction, but the joins of 30 deframer port registers onto one leaf, which hold repair
-  then left alone, put 33 endpoints, nearly all deframer port registers, up to 13.1 ps short of
-  hold at FF. Hold repair must see the registers that the port moves touched, and the tree stage
-  should cut such leaves itself, with dummy loads left on the driver, in the next pass from the
-  tree.
-- Setup at SS has 0.4 ps of margin.
-- `faults`: the planted-fault commands read `build/dlp`, and the twelfth pass ran in another
-  build folder, so the clean runs before each fault failed. `make signoff` in the default folder
-  does not meet this.
+- Setup at SS has 0.4 ps of margin (`parser.section_rows.found_reg` into a clock gate enable).
+- The tree stage still skips wide leaves that carry a dummy load of the tree builder. On the
+  twelfth and thirteenth passes one such free-clock leaf spanned 200 um, from nine deframer port
+  registers to `departed`, `m_axis_tvalid` and `spare_valid`, and the ECO stage cuts it after
+  routing. The change to the tree stage (dummy loads left on the driver) was kept out of the
+  thirteenth pass so that it repeated the twelfth to the detailed route.
+- The ECO stage's hold repair runs before its route, which took up to 4.8 ps of hold at FF on
+  18 deframer inputs on the thirteenth pass; the post-route hold stage repairs that at the cost
+  of a second router run of about 30 minutes.
 - One mutant survivor of the control draw (`busy` stuck at 0 in lane 3's flush choice, in the
   join writer, `rtl/dlp_join_lane.sv` line 78). It lets the lane flush a word in the cycle that
   stores into it, which can happen only when a half's PRB count drops below a layer's position
@@ -112,11 +107,12 @@ Open, each with its figure in `signoff/pending`:
   same output data with the mutant, and the symbol's first beat one cycle later. A counter of
   the condition in a copy of the bench read zero in all twelve runs. No case was added, since
   the specification gives no timing for that traffic. The bars pass with it (19 of 20).
-- The partial-load ratio keeps only 0.17 mW under its limit (49.09%). More than half of that
-  power is clock network, and the join writer's branch stays at 88% because its root gate is
-  shared with the reader (`runs/power_ratios.rst`).
-- Release 1.0 is not made, since the design is not signed off, and `signoff run --release` has
-  not been run.
+- The partial-load ratio keeps only 0.165 mW of standard-cell power under its limit (49.13%).
+  More than half of that power is clock network, and the join writer's branch stays at 88%
+  because its root gate is shared with the reader (`runs/power_ratios.rst`).
+- No single unattended `make signoff` from a clean checkout at the final flow commit has been run
+  (see above).
+- Release 1.0 is not recorded yet: `signoff run signoff/dlp.toml --release` on the thirteenth pass had not finished at this commit.
 
 ## Running it
 
@@ -139,7 +135,7 @@ machine. Other targets:
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | sign-off's RTL bench check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/dlp/` |
-| `make cts`, `make route`, `make eco`, `make final` | scan stitching and the clock tree; global and detailed routing (`DLP_ROUTE_ITERATIONS` sets the router's last pass, 1 by default); the ECO stage on extracted parasitics (port register clock moves, clock pin slew, slew, setup and hold repair), whose route continues to convergence (`DLP_ECO_ROUTE_ITERATIONS`, 30 by default); fill, extraction and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | scan stitching and the clock tree; global and detailed routing (`DLP_ROUTE_ITERATIONS` sets the router's last pass, 1 by default); the ECO stage on extracted parasitics (port register clock moves, clock pin slew, slew, setup and hold repair), whose route continues to convergence (`DLP_ECO_ROUTE_ITERATIONS`, 30 by default), and the post-route hold stage on the ECO route's extraction; fill, extraction and GDS |
 | `make views` | the hand-off views in `build/dlp/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
 | `make check-views` | loads every view with a tool that uses it and compares the netlist's setup slack with the flow's |
 | `make power-reports` | full power reports of the bench's idle, partial and full runs on the routed, extracted netlist, in `build/dlp/reports/power/` |
@@ -150,6 +146,7 @@ machine. Other targets:
 `build/signoff/`, and `build/dlp` must point at it, because sign-off's planted-fault commands
 read `build/dlp`. `build/` is a scratch folder, and every result in it is rebuilt from committed
 files. The flow runs every OpenROAD stage on a fixed number of threads, so that runs repeat:
-eight, and fourteen for detailed routing and the ECO stage. On this machine a full `make signoff`
-takes about four and a half hours: on the twelfth pass 2 h 14 min to the end of detailed
-routing, of which the router took 1 h 43 min, and some 45 minutes each for the ECO stage and sign-off.
+eight, and fourteen for detailed routing and the two ECO stages. On this machine a full
+`make signoff` takes about five hours: on the thirteenth pass 2 h 50 min to the end of detailed
+routing, of which the router took 2 h, then about 55 minutes for the ECO stage, 34 for the hold stage,
+and some 40 minutes each for sign-off and the project's own checks.
