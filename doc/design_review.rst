@@ -146,8 +146,9 @@ covers the finding.
      - The two flops moved to the free clock (commit 445614c). The output qualifiers take
        ``port_rst``, a copy of ``rst`` released one cycle later, which the tree stage balances
        with the port registers (commit 400da6e).
-     - bench reset-window check; sign-off ``clocks`` on the twelfth pass, where ``port_rst`` is
-       within the limit and ``departed`` is not, at the end of a 200 um leaf (open)
+     - bench reset-window check; sign-off ``clocks`` and ``slack`` on the thirteenth pass, where
+       ``port_rst``, ``departed`` and every other port register are within the limit once the ECO
+       stage has cut the 200 um leaf that ``departed`` ended on
    * - DR22
      - ``gates_open``, like the other reset synchronizer flops, has an asynchronous set and no scan
        twin, so it is on no chain and a stuck-at-0 on it goes undetected in capture.
