@@ -62,6 +62,15 @@ SS, TT and FF (hold), on sign-off's own extraction. The project's own checks ran
 | Control outputs known after reset | none unknown | passes on the synthesized netlist | own four-state check, thirteenth pass |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed, 5 not applicable) | sign-off run on `build/pass13`, thirteenth pass |
 
+## Release 1.0
+
+Release 1.0 is the thirteenth pass: RTL 400da6e, flow commit 5542730, the database of
+`make signoff DLP_BUILD=build/pass13` described above. `signoff run signoff/dlp.toml
+-D build=build/pass13 --release` on it gives `SIGNOFF PASS dlp: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels`, with its `record` check comparing `runs/signoff.csv` (16 of
+16 items). The README's figures agree with that run and with the sign-off run that wrote
+`runs/signoff.csv`.
+
 ## What is closed and what is open
 
 Closed:
@@ -112,7 +121,6 @@ Open:
   because its root gate is shared with the reader (`runs/power_ratios.rst`).
 - No single unattended `make signoff` from a clean checkout at the final flow commit has been run
   (see above).
-- Release 1.0 is not recorded yet: `signoff run signoff/dlp.toml --release` on the thirteenth pass had not finished at this commit.
 
 ## Running it
 
