@@ -135,8 +135,10 @@ The test command is
 which runs the model's own checks, regenerates the bench cases and checks that they are current,
 runs `signoff run signoff/dlp.toml --only lock,design,bench,mutants,coverage`, takes the flow through
 global placement, holds the placed design to the floorplan and scan targets and runs
-`signoff run --early` on it. A clean clone took 22 minutes while a layout run shared the
-machine. Other targets:
+`signoff run --early` on it. Sign-off's function checks run beside synthesis and placement,
+and the two mode checks beside detailed placement. A clean clone at the commit that made them
+run side by side took 929 s (15.5 minutes), at low priority beside a layout run that used
+eight threads; the same steps run one after another had taken 1,306 s. Other targets:
 
 | Command | Does |
 | --- | --- |
