@@ -289,3 +289,33 @@ means the stage did not produce the figure.
      - 10,978
      - ``eco_route.rst``, ``clocks_and_slew.rst``
 
+   * - release run, first attempt
+     - 3d96c57 from a clean build folder of a fresh clone (RTL 400da6e), ``make signoff``
+     - views, with the thirteenth pass's stage figures; sign-off had passed seven checks when the machine was replaced and the build folder was lost. No figure is used
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_run.rst``
+   * - release run, second attempt
+     - 3138b74 from a clean build folder of a fresh clone (RTL 400da6e), ``make signoff``
+     - ECO stage (route 818 to 0, hold -4.8 ps at FF on the flow's extraction, as in the thirteenth pass), then the post-route hold stage, when the machine was replaced and the build folder was lost. No figure is used
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_run.rst``
+   * - release run: one unattended ``make signoff`` from a clean checkout
+     - 3138b74 from a clean build folder of a fresh clone (RTL 400da6e), ``make signoff``
+     - every stage to GDS with the ECO and hold stages, views, sign-off (``SIGNOFF PASS``, 29 passed, 5 not applicable) and own checks, all passing, in 2 h 08 min; the thirteenth pass's figures exactly; ``signoff run --release`` gives ``SIGNOFF PASS``
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,978
+     - ``release_run.rst``

@@ -308,3 +308,20 @@ The ECO stages' few clock buffer copies and 63 hold buffers raised the free-runn
 0.017 mW against the twelfth pass, and the partial ratio moved from 49.09% to 49.13%. The margin
 under the limit is now 0.165 mW of standard-cell power at partial load. It rests on the clock
 network as described above, and the join writer's shared root gate remains the fix in the design.
+
+Routed and extracted: the release run
+-------------------------------------
+
+The power check of the release run (``runs/release_run.rst``: one ``make signoff`` from a clean
+checkout at commit 3138b74, RTL 400da6e, which rebuilt the thirteenth pass's database) printed::
+
+    power full     standard cells 19.0264 mW (internal 11.3838, switching 7.3401, leakage 0.3025), macros 21.3491 mW, 99.45% of pins annotated
+    power partial  standard cells 9.3476 mW (internal 5.8121, switching 3.2246, leakage 0.3109), macros 19.7075 mW, 99.45% of pins annotated
+    power idle     standard cells 1.8592 mW (internal 1.2064, switching 0.2941, leakage 0.3587), macros 1.2155 mW, 99.45% of pins annotated
+    PASS power_idle_ratio: 9.77%
+    PASS power_partial_ratio: 49.13%
+
+These are the thirteenth pass's lines, and the run's ``reports/power/summary.rpt`` has the same
+rows as the table quoted above for the thirteenth pass (for example standard cells 19.0283,
+9.3490 and 1.8593 mW, join writer 1.7518, 1.5471 and 0.0930 mW). The margin under the partial-load
+limit stays 0.165 mW.
