@@ -146,7 +146,7 @@ covers the finding.
      - The two flops moved to the free clock (commit 445614c). The output qualifiers take
        ``port_rst``, a copy of ``rst`` released one cycle later, which the tree stage balances
        with the port registers (commit 400da6e).
-     - bench reset-window check; sign-off ``clocks`` and ``slack`` on the thirteenth pass, where
+     - bench reset-window check; sign-off ``clocks`` and ``slack`` on the release run, where
        ``port_rst``, ``departed`` and every other port register are within the limit once the ECO
        stage has cut the 200 um leaf that ``departed`` ended on
    * - DR22

@@ -7,13 +7,11 @@ edge. Its register ring and clock pins are on the north edge. The chip places fo
 per carrier. The function, clocks and floorplan are in the Crewel-DLP block plan, and the ports,
 message formats and registers in the Crewel-DLP interface specification.
 
-The block is signed off. Sign-off gives ``SIGNOFF PASS`` on the thirteenth pass, in the build
-folder ``build/pass13`` (RTL 400da6e, flow commit 5542730). The port budgets, power and sign-off
-figures below come from that pass. The pin positions, grid, IR drop and clock insertion tables
-come from the twelfth pass (``build/pass12``), whose placement, grid and tree the thirteenth
-repeats exactly; the thirteenth pass's views give the same FF ``clk`` latency within 5.5 ps
-(319.1 ps against 324.6 ps) and the same IR drop (0.787% and 0.697%). Each table names the file
-or check that produced it.
+The block is signed off. Every figure below comes from the release run: one unattended ``make
+signoff`` from a clean checkout at commit 3138b74 (RTL 400da6e), which rebuilt the thirteenth
+layout pass's database in one piece and gave ``SIGNOFF PASS``. Its build folder is called the
+release build below, with the views in its ``views`` folder and the sign-off report in
+``build/signoff/dlp``. Each table names the file or check that produced it.
 
 Since the eighth pass, the ninth pass (RTL 400da6e) changed three things that an integrator sees.
 The M5 and M6 straps are at 5.4 um, so the block's own IR drop is higher. Each core scan chain
@@ -26,8 +24,8 @@ Outline and pins
 The outline was fixed at RTL freeze. All signal pins are 0.024 by 0.240 um rectangles on M5 at
 the die edge, in the order of the committed pin files read from west to east
 (``flow/pins_south.txt`` and ``flow/pins_north.txt``). The die and pins below are read from the
-abstract of the twelfth pass's first ECO run (``build/pass12/views/dlp.lef``), positions as pin
-centres, and the core from the rows of its ``6_final.def``.
+release build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the rows
+of its ``6_final.def``.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +102,11 @@ Supplies and IR drop
 
 The grid ends in 21 M9 straps per rail, 1.6 um wide, running the height of the core
 (y = 1.071 to 183.069 um) at a 10.8 um pitch, VSS 2 um west of each VDD strap. These straps are
-the block's supply pins in the abstract (``dlp.lef`` of ``build/pass12``). The top-level M9 or
+the block's supply pins in the abstract (``views/dlp.lef`` of the release build). The top-level M9 or
 bump grid must land on every strap.
 
-The drop is from sign-off's ``ir`` check in the sign-off run on ``build/pass12``
-(``build/signoff/pass12_run/report.json``):
+The drop is from sign-off's ``ir`` check in the release run's sign-off
+(``build/signoff/dlp/report.json``):
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +125,7 @@ The drop is from sign-off's ``ir`` check in the sign-off run on ``build/pass12``
      - 35%
 
 The analysis is static, with ideal supplies at the straps, at the bench's full-load power
-(67.45 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty
+(67.47 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty
 power). The worst points are the section table's macro on VDD and a join clock buffer on VSS.
 Because the drops of the levels add, the chip's grid down to the M9 straps may take at most 1.21%
 on VDD and 1.30% on VSS. The figure rests on the assumed macro power and is an estimate.
@@ -168,9 +166,9 @@ constraint between ``clk`` and ``ring_clk`` beyond declaring them asynchronous.
 The block's clock trees are built. The timing models give the insertion delay from each clock pin
 to the registers, which the top-level tree should balance against. The table reads the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and the ``clk`` pin capacitance of
-``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` in ``build/pass12/views``.
+``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release build.
 
-.. list-table:: Clock insertion delay in the timing models of ``build/pass12``, rise (ps)
+.. list-table:: Clock insertion delay in the release build's timing models, rise (ps)
    :header-rows: 1
 
    * - Corner
@@ -193,7 +191,7 @@ to the registers, which the top-level tree should balance against. The table rea
      - 11.35
    * - FF 0.77 V 0 C
      - 85.6
-     - 324.6
+     - 319.1
      - 108.5
      - 132.3
      - 11.65
@@ -206,10 +204,10 @@ Port budgets
 
 The specification gives the budget outside the block. The slack left is the worst of each
 interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views of
-``build/pass13`` read back by ``scripts/check_views.sh`` in ``make signoff``. Hold at FF is not in
+the release build, read back by ``scripts/check_views.sh`` in its ``make signoff``. Hold at FF is not in
 this table.
 
-.. list-table:: Port budgets, view read-back on ``build/pass13``
+.. list-table:: Port budgets, view read-back in the release run
    :header-rows: 1
 
    * - Interface
@@ -249,7 +247,7 @@ this table.
      - 92.7
      - 196.0
 
-Sign-off's ``slack`` check on ``build/pass13`` finds no hold miss at any corner. The worst
+Sign-off's ``slack`` check in the release run finds no hold miss at any corner. The worst
 endpoints in the functional mode have 21.9 ps at SS (``ring_in_data[6]``), 14.5 ps at TT and
 5.0 ps at FF, both on scan paths (into the join writer at TT and the section rows at FF). ``m_axis_tuser[5:4]`` are constant zero,
 because ``symbolId`` never exceeds 13.
@@ -259,11 +257,11 @@ Scan
 ----
 
 Every functional flop is on a chain except the seven reset synchronizer flops, as
-``make check-floorplan`` counts them on ``build/pass12``. Clock gates take ``scan_en`` on their
+``make check-floorplan`` counts them in the release run. Clock gates take ``scan_en`` on their
 test enable, so all gates are open in shift. ``scan_en`` must be held low in the functional mode.
 No chain mixes clocks, so there are no lockup latches, and both clocks run at 125 MHz in shift.
 
-.. list-table:: Chains of the twelfth pass (``build/pass12/reports/scan_chains.txt``)
+.. list-table:: Chains of the release build (``reports/scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -323,10 +321,10 @@ Power
 Power is computed at TT 0.7 V 25 C on the routed netlist with the flow's extraction, from the
 bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. Standard-cell figures exclude the SRAM
 macros, whose Liberty power is typical only. The figures are from the power check's script
-(``scripts/power_ratios.sh``, the script of ``make check-power``) in ``make signoff`` on
-``build/pass13``, and the full reports from ``make power-reports`` in its ``reports/power``.
+(``scripts/power_ratios.sh``, the script of ``make check-power``) in the release run's ``make
+signoff``, and the full reports from ``make power-reports`` in the release build's ``reports/power``.
 
-.. list-table:: Power of the bench runs on ``build/pass13``
+.. list-table:: Power of the bench runs, release run
    :header-rows: 1
 
    * - Run
@@ -354,10 +352,10 @@ The multiply-accumulate lanes fall to a third of their full-load power in the ``
 because their operand registers load only for an active layer on an enabled antenna. The clock
 tree does not fall as far. Its free-running buffers take 1.32 mW in every run, and the branches
 below the array and join root gates stay open for the whole read-out. More than half of the
-partial-load power is clock tree, and the margin under the limit is 0.165 mW on the thirteenth pass.
+partial-load power is clock tree, and the margin under the limit is 0.165 mW in the release run.
 Clock power added in a later pass raises both runs, and about 0.35 mW of it would reach the
 limit. The sign-off command's
-own total for the ``full`` run on ``build/pass13`` is 67.47 mW (its ``power`` check), with the
+own total for the ``full`` run in the release run is 67.47 mW (its ``power`` check), with the
 macros at 3 mW each on top of their Liberty power.
 
 Views
@@ -399,7 +397,7 @@ fails when a view does not load or disagrees with the others.
      - all
      - OpenSTA, with the netlist and SPEF
 
-On ``build/pass13`` the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
+In the release run the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
 read-back, give a setup slack of +0.41 ps, against the flow's +0.4 ps in ``logs/6_final.log``. The port budgets in the SDC views refer to the register
 nearest the mean clock arrival by ``-reference_pin``, so they stay valid only with this netlist.
 
@@ -422,7 +420,7 @@ estimates:
 The kit has no layout for the SRAM macros, so ``dlp.gds`` holds them as empty cells, and the
 macro layouts must be merged before chip DRC and LVS.
 
-The sign-off run on ``build/pass13`` gives ``SIGNOFF PASS``. Its route has no violation, DRC
+The release run's sign-off gives ``SIGNOFF PASS``. Its route has no violation, DRC
 (the deck on 88 of the die's 437 windows) and LVS pass, slew and capacitance are within the
 library's limits at every corner, every port register is within 31.6 ps of the mean clock
 arrival against 40.7 ps, and the worst clock pin slew is 52.6 ps at TT against 60 ps. Setup at SS

@@ -4,10 +4,10 @@ The release run
 Release 1.0 is signed off on one unattended ``make signoff`` from a clean checkout: a fresh
 clone of commit 3138b74 (RTL 400da6e; the flow and constraints have not changed since 5542730),
 with ``build/`` linked to an empty folder, started on 2026-12-22 at 12:49:48 UTC and ended at
-14:58:15 UTC, 2 h 08 min later. It ran every
-stage to GDS with the ECO stage and the post-route hold stage in the chain, wrote the hand-off
-views, ran ``signoff run signoff/dlp.toml --record`` and then the project's own checks, in one
-make call that nothing else touched, and the call ended without an error. ``runs/signoff.csv`` is
+14:58:15 UTC, 2 h 08 min later. It ran every stage to GDS with the ECO stage and the
+post-route hold stage in the chain, wrote the hand-off views, ran ``signoff run
+signoff/dlp.toml --record`` and then the project's own checks, in one make call that nothing else
+touched, and the call ended without an error. ``runs/signoff.csv`` is
 the file that this run's ``--record`` wrote; it is byte for byte the file that the thirteenth
 pass's sign-off had written. Beside the run's first 7 minutes, ``bash .ci/run`` ran once at the
 lowest priority in another clone of the same commit (7 passed, 0 failed, 445 s); its
@@ -91,8 +91,8 @@ compared:
   0.000414 ns, hold 0.005012 ns, power 67.468 mW, 60,222 cells at synthesis, 462,679 um of wire,
   10,978 um2 of cells);
 - every figure of sign-off's report that the README quotes: hold +21.9, +14.5 and +5.0 ps at SS,
-  TT and FF on the endpoints that the integration notes name, port registers within 31.6 ps of the mean at FF
-  (``parser.port_data[3]``), clock pin slew 52.6 ps of 13,799 pins, worst slew 257 ps at SS,
+  TT and FF on the endpoints that the integration notes name, port registers within 31.6 ps of
+  the mean at FF (``parser.port_data[3]``), clock pin slew 52.6 ps of 13,799 pins, worst slew 257 ps at SS,
   56,360 and 67,336 cells, IR drop 0.787% and 0.697%, mutants 30 of 30 and 19 of 20;
 - the power check's three lines and ``reports/power/summary.rpt``, as quoted in
   ``runs/power_ratios.rst``;

@@ -9,9 +9,9 @@ macros.
 
 ![Routed design](runs/routed.png)
 
-*The thirteenth pass's final database (RTL 400da6e, flow commit 5542730, `build/pass13`): the nine
-SRAM macros, the signal wires, and the stream ports along the south edge. Written by
-`flow/finish.tcl` from `6_final.odb`.*
+*The release run's final database (commit 3138b74, RTL 400da6e, `make signoff` in a clean
+build folder): the nine SRAM macros, the signal wires, and the stream ports along the south edge.
+Written by `flow/finish.tcl` from `6_final.odb`.*
 
 The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,56 +20,54 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 
 ## Targets and results
 
-The design is signed off: `signoff run signoff/dlp.toml` gives `SIGNOFF PASS` on the thirteenth
-layout pass, with 29 checks passed and `frozen`, `antenna`, `rebuilt`, `levels` and `record` not
-applicable, and `signoff/pending` empty. The outline is fixed at 226.422 by 181.980 um (die
-228.582 by 184.140 um).
-
-The thirteenth pass, RTL 400da6e, was built in two parts. `make signoff` in a clean build folder
-of a fresh clone at commit 7e13cae repeated the twelfth pass exactly to the detailed route and ran
-the reworked ECO stage, whose routed database missed hold at FF by 4.8 ps. Commit 5542730 added
-the post-route hold stage, and `make signoff DLP_BUILD=build/pass13` on a copy of that folder
-rebuilt the hold stage and everything after it (every other stage's inputs are the same at both
-commits, so make kept them). Its own sign-off run failed only on the three pending rows that the
-pass had made stale, and was stopped. Sign-off then ran again in full with the rows removed
-(`signoff run signoff/dlp.toml -D build=build/pass13 --record`), and `runs/signoff.csv` was
-written by that run. No single unattended `make signoff` from a clean checkout at 5542730 has
-been run. The run records are `runs/eco_route.rst` and `runs/clocks_and_slew.rst`, and the runs
-table is `runs/index.rst`. Timing is in `func` and `shift` at SS 0.63 V 100 C (setup) and at
-SS, TT and FF (hold), on sign-off's own extraction. The project's own checks ran by
-`make signoff` on the same database.
+The design is signed off. One unattended `make signoff` from a clean checkout, the release run
+(`runs/release_run.rst`, 2026-12-22, 12:49 to 14:58 UTC), rebuilt `dlp` from a fresh clone of
+commit 3138b74 (RTL 400da6e; the
+flow and constraints have not changed since 5542730) to GDS, with the ECO stage and the
+post-route hold stage in the chain, and its `signoff run signoff/dlp.toml --record` gave
+`SIGNOFF PASS` with 29 checks passed and `frozen`, `antenna`, `rebuilt`, `levels` and `record`
+not applicable; `signoff/pending` is empty. The project's own checks, run by the same make call,
+pass on the same database. `runs/signoff.csv` is the file that this run wrote. The database is
+the thirteenth layout pass's, rebuilt in one piece (the thirteenth pass had been built in two
+parts); the run record compares the two. The outline is fixed at 226.422 by 181.980 um (die
+228.582 by 184.140 um). Timing is in `func` and `shift` at SS 0.63 V 100 C (setup) and at SS,
+TT and FF (hold), on sign-off's own extraction. The run records of the closure work are
+`runs/eco_route.rst` and `runs/clocks_and_slew.rst`, and the runs table is `runs/index.rst`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Throughput | at most 16 cycles per RE | 16.000; the bench also checks that the REs of a symbol leave exactly 16 cycles apart | bench `full`, sign-off run thirteenth pass |
+| Throughput | at most 16 cycles per RE | 16.000; the bench also checks that the REs of a symbol leave exactly 16 cycles apart | bench `full`, release run |
 | First result after join-buffer read | at most 15 cycles | 14 by design, RTL assertion holds in all bench runs | bench |
-| Core clock, setup | 813.8 ps, WNS >= 0 | +0.4 ps at SS (`parser.section_rows.found_reg` into a clock gate enable); +5.5 ns in `shift` | sign-off, thirteenth pass |
-| Hold, `func` and `shift`, SS, TT and FF | >= 0 | +21.9 ps at SS, +14.5 ps at TT, +5.0 ps at FF | sign-off, thirteenth pass |
-| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | all 342 within; worst 31.6 ps at FF (`parser.port_data[3]`) | sign-off, thirteenth pass |
-| Clock pin slew | at most 60 ps at TT (ASAP7) | 52.6 ps worst of 13,799 pins | sign-off, thirteenth pass |
-| Slew and capacitance | Liberty limits (320 ps) | no pin over in any corner or mode; worst 257 ps at SS | sign-off, thirteenth pass |
-| Detailed routing | no violation | 0 violations, no open and no short; `drc` has no rule beyond a stock block's, `lvs` is clean | sign-off `routing`, `drc`, `lvs`, thirteenth pass |
-| Cells | about 50,000 (ceiling 100,000) | 60,222 at synthesis; 56,360 after routing without buffers and ties, 67,336 placed standard cells | sign-off `size`, thirteenth pass |
-| Utilization | 53% | 52.83% of the fixed core from the synthesized area | own floorplan check, thirteenth pass |
-| Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | own floorplan check, thirteenth pass |
-| SLVT share | at most 28% of cells | 12.96% of the routed design's cells | own SLVT check, thirteenth pass |
-| Flops behind clock gates | at least 85% | 99.22% of flops in the synthesized and the routed design | own gating check, thirteenth pass |
-| Mutants caught | 85% overall, 70% in control | 30 of 30, 19 of 20 | sign-off `mutants`, thirteenth pass |
-| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches | sign-off `coverage`, thirteenth pass |
-| Static IR drop | 2% per rail | 0.79% on VDD and 0.70% on VSS at the bench's full load (67.47 mW at TT) | sign-off `ir`, thirteenth pass |
-| Idle and partial-load power | 15% and 50% of full load | 9.77% and 49.13% on the routed, extracted netlist | own power check, thirteenth pass, `runs/power_ratios.rst` |
-| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops | own scan flush check, thirteenth pass |
-| Control outputs known after reset | none unknown | passes on the synthesized netlist | own four-state check, thirteenth pass |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed, 5 not applicable) | sign-off run on `build/pass13`, thirteenth pass |
+| Core clock, setup | 813.8 ps, WNS >= 0 | +0.4 ps at SS (`parser.section_rows.found_reg` into a clock gate enable); +5.5 ns in `shift` | release run, sign-off |
+| Hold, `func` and `shift`, SS, TT and FF | >= 0 | +21.9 ps at SS, +14.5 ps at TT, +5.0 ps at FF | release run, sign-off |
+| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | all 342 within; worst 31.6 ps at FF (`parser.port_data[3]`) | release run, sign-off |
+| Clock pin slew | at most 60 ps at TT (ASAP7) | 52.6 ps worst of 13,799 pins | release run, sign-off |
+| Slew and capacitance | Liberty limits (320 ps) | no pin over in any corner or mode; worst 257 ps at SS | release run, sign-off |
+| Detailed routing | no violation | 0 violations, no open and no short; `drc` has no rule beyond a stock block's, `lvs` is clean | release run, sign-off `routing`, `drc`, `lvs` |
+| Cells | about 50,000 (ceiling 100,000) | 60,222 at synthesis; 56,360 after routing without buffers and ties, 67,336 placed standard cells | release run, sign-off `size` |
+| Utilization | 53% | 52.83% of the fixed core from the synthesized area | release run, own floorplan check |
+| Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | release run, own floorplan check |
+| SLVT share | at most 28% of cells | 12.96% of the routed design's cells | release run, own SLVT check |
+| Flops behind clock gates | at least 85% | 99.22% of flops in the synthesized and the routed design | release run, own gating check |
+| Mutants caught | 85% overall, 70% in control | 30 of 30, 19 of 20 | release run, sign-off `mutants` |
+| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches | release run, sign-off `coverage` |
+| Static IR drop | 2% per rail | 0.79% on VDD and 0.70% on VSS at the bench's full load (67.47 mW at TT) | release run, sign-off `ir` |
+| Idle and partial-load power | 15% and 50% of full load | 9.77% and 49.13% on the routed, extracted netlist | release run, own power check, `runs/power_ratios.rst` |
+| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops | release run, own scan flush check |
+| Control outputs known after reset | none unknown | passes on the synthesized netlist | release run, own four-state check |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed, 5 not applicable) | release run |
 
 ## Release 1.0
 
-Release 1.0 is the thirteenth pass: RTL 400da6e, flow commit 5542730, the database of
-`make signoff DLP_BUILD=build/pass13` described above. `signoff run signoff/dlp.toml
--D build=build/pass13 --release` on it gives `SIGNOFF PASS dlp: 30 passed; not applicable:
-frozen, antenna, rebuilt, levels`, with its `record` check comparing `runs/signoff.csv` (16 of
-16 items). The README's figures agree with that run and with the sign-off run that wrote
-`runs/signoff.csv`.
+Release 1.0 is the database of the release run: commit 3138b74, RTL 400da6e, built by one
+unattended `make signoff` from a clean checkout (`runs/release_run.rst`). `signoff run
+signoff/dlp.toml --release`, run on that build folder after the make call had ended, gives
+`SIGNOFF PASS dlp: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with its
+`record` check comparing `runs/signoff.csv` (16 of 16 items). The README's figures agree with
+that run and with the release run's own sign-off, which wrote `runs/signoff.csv`. The commits
+after 3138b74 change only the README, the integration notes, the design review and the run
+records under `runs/`; none of them is an input of the flow, and `runs/signoff.csv` is
+unchanged.
 
 ## What is closed and what is open
 
@@ -85,16 +83,15 @@ Closed:
   clock tree and global route without overflow; detailed routing, 1,348 violations after the main
   router's second pass; the ECO stage, whose route ends at zero violations, and the post-route
   hold stage, both in the chain.
-- Sign-off on the thirteenth pass: `SIGNOFF PASS`, every check passed or not applicable, with no
-  pending row. `antenna` has nothing to judge, since the kit has no antenna rules. The planted
-  faults of `faults` (own checks seen to fail on a bad input) passed there, with `build/dlp`
-  pointing at the pass.
+- Sign-off on the release run, one unattended `make signoff` from a clean checkout: `SIGNOFF
+  PASS`, every check passed or not applicable, with no pending row. `antenna` has nothing to
+  judge, since the kit has no antenna rules. The planted faults of `faults` (own checks seen to
+  fail on a bad input) passed there, on the release run's own build folder.
 - The project's own checks on the same database, run by `make signoff`: floorplan and pins, SLVT
   share, gating share, four-state reset, scan flush and power ratios.
 - The hand-off views (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each
-  mode), built by `make signoff` on the thirteenth pass, and their read-back (`make check-views`).
-  The figures of `doc/integration.rst` come from the twelfth pass except where a table names the
-  thirteenth.
+  mode), built by the release run, and their read-back (`make check-views`). The figures of
+  `doc/integration.rst` come from the release run.
 
 Open:
 
@@ -105,8 +102,12 @@ Open:
   routing. The change to the tree stage (dummy loads left on the driver) was kept out of the
   thirteenth pass so that it repeated the twelfth to the detailed route.
 - The ECO stage's hold repair runs before its route, which took up to 4.8 ps of hold at FF on
-  18 deframer inputs on the thirteenth pass; the post-route hold stage repairs that at the cost
-  of a second router run of about 30 minutes.
+  18 deframer inputs on the thirteenth pass and again on the release run; the post-route hold
+  stage repairs that at the cost of a second router run (12 minutes for the whole stage on the
+  release run, 31 minutes on the thirteenth pass's slower machine).
+- The SPEF view is one extraction for all corners. The kit gives the flow one set of wire
+  resistance and capacitance, and sign-off's extraction reads the same wire capacitance
+  (70.35 pF) at SS, TT and FF, so the corners differ only in the cells.
 - One mutant survivor of the control draw (`busy` stuck at 0 in lane 3's flush choice, in the
   join writer, `rtl/dlp_join_lane.sv` line 78). It lets the lane flush a word in the cycle that
   stores into it, which can happen only when a half's PRB count drops below a layer's position
@@ -119,8 +120,6 @@ Open:
 - The partial-load ratio keeps only 0.165 mW of standard-cell power under its limit (49.13%).
   More than half of that power is clock network, and the join writer's branch stays at 88%
   because its root gate is shared with the reader (`runs/power_ratios.rst`).
-- No single unattended `make signoff` from a clean checkout at the final flow commit has been run
-  (see above).
 
 ## Running it
 
@@ -138,7 +137,8 @@ global placement, holds the placed design to the floorplan and scan targets and 
 `signoff run --early` on it. Sign-off's function checks run beside synthesis and placement,
 and the two mode checks beside detailed placement. A clean clone at the commit that made them
 run side by side took 929 s (15.5 minutes), at low priority beside a layout run that used
-eight threads; the same steps run one after another had taken 1,306 s. Other targets:
+eight threads; the same steps run one after another had taken 1,306 s. On the machine of the
+release run it took 445 s, beside that run's first seven minutes. Other targets:
 
 | Command | Does |
 | --- | --- |
@@ -156,7 +156,9 @@ eight threads; the same steps run one after another had taken 1,306 s. Other tar
 `build/signoff/`, and `build/dlp` must point at it, because sign-off's planted-fault commands
 read `build/dlp`. `build/` is a scratch folder, and every result in it is rebuilt from committed
 files. The flow runs every OpenROAD stage on a fixed number of threads, so that runs repeat:
-eight, and fourteen for detailed routing and the two ECO stages. On this machine a full
-`make signoff` takes about five hours: on the thirteenth pass 2 h 50 min to the end of detailed
-routing, of which the router took 2 h, then about 55 minutes for the ECO stage, 34 for the hold stage,
-and some 40 minutes each for sign-off and the project's own checks.
+eight, and fourteen for detailed routing and the two ECO stages. The release run's `make signoff`
+took 2 h 08 min on a machine with 15 cores and 47 GB: 50 minutes to the end of detailed routing,
+of which the router took 34 minutes (about 30 GB), then 18 minutes for the ECO stage, 12 for the
+hold stage, 6 for fill, extraction, GDS and the views, 23 for sign-off and 20 for the project's
+own checks. Earlier attempts of the same run on a slower machine with the same cores and memory
+took two and a half to three times as long per stage (`runs/release_run.rst`).
