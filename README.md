@@ -22,9 +22,8 @@ The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and regi
 
 The design is signed off. One unattended `make signoff` from a clean checkout, the release run
 (`runs/release_run.rst`, 2026-12-22, 12:49 to 14:58 UTC), rebuilt `dlp` from a fresh clone of
-commit 3138b74 (RTL 400da6e; the
-flow and constraints have not changed since 5542730) to GDS, with the ECO stage and the
-post-route hold stage in the chain, and its `signoff run signoff/dlp.toml --record` gave
+commit 3138b74 (RTL 400da6e; the flow and constraints have not changed since 5542730) to GDS,
+with the ECO stage and the post-route hold stage in the chain, and its `signoff run signoff/dlp.toml --record` gave
 `SIGNOFF PASS` with 29 checks passed and `frozen`, `antenna`, `rebuilt`, `levels` and `record`
 not applicable; `signoff/pending` is empty. The project's own checks, run by the same make call,
 pass on the same database. `runs/signoff.csv` is the file that this run wrote. The database is
