@@ -45,12 +45,14 @@ module dlp
   // BRANCH CLOCKS
   logic clk_parse;
   logic clk_join;
+  logic clk_write;
   logic clk_expand;
   logic clk_array;
   logic clk_output;
   logic parser_clock_request;
   logic writer_clock_request;
   logic reader_clock_request;
+  logic write_clock_request;
   logic expand_clock_request;
   logic array_clock_request;
   logic output_clock_request;
@@ -150,6 +152,13 @@ module dlp
     .gated_clk (clk_join)
   );
 
+  dlp_clock_gate write_gate (
+    .clk       (clk),
+    .enable    (write_clock_request || gates_open),
+    .scan_en   (scan_en),
+    .gated_clk (clk_write)
+  );
+
   dlp_clock_gate expand_gate (
     .clk       (clk),
     .enable    (expand_clock_request || gates_open),
@@ -209,35 +218,37 @@ module dlp
 
   // JOIN BUFFER
   dlp_join_writer join_writer (
-    .clk             (clk_join),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .uw_valid        (uw_valid),
-    .uw_ready        (uw_ready),
-    .uw_head         (uw_head),
-    .uw_data         (uw_data),
-    .uw_last         (uw_last),
-    .uw_layer        (uw_layer),
-    .uw_parity       (uw_parity),
-    .uw_symbol_key   (uw_symbol_key),
-    .uw_start_prb    (uw_start_prb),
-    .uw_num_prb      (uw_num_prb),
-    .uw_section_row  (uw_section_row),
-    .uw_iq_width     (uw_iq_width),
-    .cfg_slot        (cfg_slot),
-    .s_axis_tready_q (parser_tready),
-    .jb_rd_en        (jb_rd_en),
-    .jb_rd_addr      (jb_rd_addr),
-    .jb_rd_data      (jb_rd_data),
-    .half_ready      (half_ready),
-    .half_oldest     (half_oldest),
-    .half_symbol_key (half_symbol_key),
-    .half_parity     (half_parity),
-    .run_entry       (run_entry),
-    .run_count       (run_count),
-    .half_release    (half_release),
-    .error_event     (writer_error_event),
-    .clock_request   (writer_clock_request)
+    .clk                 (clk_join),
+    .clk_write           (clk_write),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .uw_valid            (uw_valid),
+    .uw_ready            (uw_ready),
+    .uw_head             (uw_head),
+    .uw_data             (uw_data),
+    .uw_last             (uw_last),
+    .uw_layer            (uw_layer),
+    .uw_parity           (uw_parity),
+    .uw_symbol_key       (uw_symbol_key),
+    .uw_start_prb        (uw_start_prb),
+    .uw_num_prb          (uw_num_prb),
+    .uw_section_row      (uw_section_row),
+    .uw_iq_width         (uw_iq_width),
+    .cfg_slot            (cfg_slot),
+    .s_axis_tready_q     (parser_tready),
+    .jb_rd_en            (jb_rd_en),
+    .jb_rd_addr          (jb_rd_addr),
+    .jb_rd_data          (jb_rd_data),
+    .half_ready          (half_ready),
+    .half_oldest         (half_oldest),
+    .half_symbol_key     (half_symbol_key),
+    .half_parity         (half_parity),
+    .run_entry           (run_entry),
+    .run_count           (run_count),
+    .half_release        (half_release),
+    .error_event         (writer_error_event),
+    .clock_request       (writer_clock_request),
+    .write_clock_request (write_clock_request)
   );
 
   dlp_join_reader #(

@@ -1,6 +1,7 @@
 // State, run lists and reception time-out of one symbol half of the join buffer.
 module dlp_join_half (
   input  logic            clk,
+  input  logic            clk_write,         // run-list entries, gated to the writes
   input  logic            rst,
 
   // OPEN
@@ -164,7 +165,7 @@ module dlp_join_half (
 
     // Entries past run_count are never read, so they carry no reset.
     for (genvar e = 0; e < 8; e++) begin : g_entry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_write) begin
         if (take && (run_count[l] == 4'(e)))
           run_entry[l][e] <= append_entry;
       end

@@ -1,6 +1,7 @@
 // Open words, write buffer and join-buffer macro of one layer.
 module dlp_join_lane (
   input  logic             clk,
+  input  logic             clk_write,        // open words and write buffer, gated to the writes
   input  logic             rst,
 
   // RE STORE
@@ -20,7 +21,8 @@ module dlp_join_lane (
   output logic [1:0]       dirty,
   output logic [1:0][6:0]  word_index,
   output logic             buffer_busy,
-  output logic [1:0]       pending           // per half: data not yet in the macro
+  output logic [1:0]       pending,          // per half: data not yet in the macro
+  output logic             flush_wanted      // an open word waits for a flush
 );
 
   logic [1:0][15:0][7:0] open_word_q;
@@ -53,7 +55,7 @@ module dlp_join_lane (
     assign busy = store_valid && (store_half == 1'(h));
 
     for (genvar k = 0; k < 16; k++) begin : g_slot
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_write) begin
         if (hit && (store_slot[3:0] == 4'(k)))
           open_word_q[h][k] <= store_data;
       end
@@ -98,15 +100,18 @@ module dlp_join_lane (
       buffer_valid_q <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (stream_load || flush_load)
       buffer_address_q <= {load_half, word_index[load_half]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_write) begin
     if (stream_load || flush_load)
       buffer_data_q <= open_word_q[load_half];
   end
+
+  // Registers only, so that the write gate's enable path stays short.
+  assign flush_wanted = ((flush_request & dirty) != 2'b00);
 
   // MACRO
   // The reader's read wins and the buffered write waits for a free cycle.

@@ -3,6 +3,7 @@ module dlp_join_writer
   import dlp_pkg::*;
 (
   input  logic              clk,
+  input  logic              clk_write,           // from the write gate
   input  logic              rst,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic              scan_en,             // no clock gate is instantiated here
@@ -43,7 +44,8 @@ module dlp_join_writer
   input  logic [1:0]        half_release,
 
   output logic [7:0]        error_event,
-  output logic              clock_request
+  output logic              clock_request,
+  output logic              write_clock_request
 );
 
   typedef enum logic [2:0] {
@@ -143,6 +145,7 @@ module dlp_join_writer
   logic [13:0]           lane_word_index [4];
   logic [3:0]            buffer_busy;
   logic [1:0]            lane_pending [4];
+  logic [3:0]            lane_flush_wanted;
   logic [1:0]            dirty_sel;
   logic [13:0]           word_index_sel;
   logic [6:0]            open_word_index;
@@ -358,6 +361,7 @@ module dlp_join_writer
 
     dlp_join_lane u_lane (
       .clk            (clk),
+      .clk_write      (clk_write),
       .rst            (rst),
       .store_valid    (lane_valid[l]),
       .store_stall    (lane_stall[l]),
@@ -372,7 +376,8 @@ module dlp_join_writer
       .dirty          (lane_dirty[l]),
       .word_index     (lane_word_index[l]),
       .buffer_busy    (buffer_busy[l]),
-      .pending        (lane_pending[l])
+      .pending        (lane_pending[l]),
+      .flush_wanted   (lane_flush_wanted[l])
     );
   end
 
@@ -393,6 +398,7 @@ module dlp_join_writer
 
     dlp_join_half u_half (
       .clk             (clk),
+      .clk_write       (clk_write),
       .rst             (rst),
       .open            (open_half[h]),
       .open_key        (sec_key_q),
@@ -494,7 +500,12 @@ module dlp_join_writer
   // CLOCK REQUEST
   assign clock_request = rst || uw_valid || jb_rd_en || (state_q != SEC_IDLE) || (half_free != 2'b11) || (buffer_busy != 4'h0) || (error_q != '0);
 
+  // The open words, the write buffers and the run lists change only during a section or a
+  // flush, so their clock runs only then. The reset opens every root gate.
+  assign write_clock_request = (state_q != SEC_IDLE) || (lane_flush_wanted != 4'h0);
+
   // CHECKS
+  store_inside_section : assert property (@(posedge clk) disable iff (rst) (re_valid || append_q) |-> (state_q != SEC_IDLE));
   head_after_last_beat : assert property (@(posedge clk) disable iff (rst) !(uw_valid && uw_head && (state_q == SEC_PAYLOAD) && beat_ready));
 
 endmodule

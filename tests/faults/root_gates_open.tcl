@@ -1,4 +1,4 @@
-# Deliberate test fault: ties the enables of the five root clock gates high in a copy of the
+# Deliberate test fault: ties the enables of the six root clock gates high in a copy of the
 # netlist, so every unit's clock tree runs in idle. Run with tclsh from the project's root; it
 # reads DLP_NETLIST (default build/dlp/6_final.v) and writes the copy to DLP_FAULT_NETLIST. Then
 # run scripts/power_ratios.sh with DLP_NETLIST set to that copy and the database and parasitics
@@ -10,7 +10,7 @@ set output [open $::env(DLP_FAULT_NETLIST) w]
 set inside 0
 set tied 0
 while {[gets $input line] >= 0} {
-  if {[regexp {^\s*ICG\S+ \\(parse|join|expand|array|output)_gate\.gate } $line]} {
+  if {[regexp {^\s*ICG\S+ \\(parse|join|write|expand|array|output)_gate\.gate } $line]} {
     set inside 1
   }
   if {$inside && [regsub {\.ENA\([^)]*\)} $line {.ENA(1'b1)} line]} {
@@ -24,6 +24,6 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 puts "root_gates_open: $tied root gate enables tied high"
-if {$tied != 5} {
+if {$tied != 6} {
   exit 1
 }
