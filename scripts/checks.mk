@@ -56,14 +56,14 @@ DLP_POWER_REPORTS ?= $(DLP_BUILD)/reports/power
 .PHONY: power-reports
 power-reports: $(DLP_POWER_SAIF)
 	mkdir -p $(DLP_POWER_REPORTS)
-	cd $(DLP_ROOT) && env DLP_DB=$(abspath $(DLP_DB)) DLP_SPEF=$(abspath $(DLP_SPEF)) \
+	cd $(DLP_ROOT) && env DLP_DB=$(abspath $(DLP_DB)) DLP_SPEF=$(if $(filter placement,$(DLP_SPEF)),placement,$(abspath $(DLP_SPEF))) \
 	  DLP_CHECK_WORK=$(abspath $(DLP_POWER_WORK)) DLP_POWER_REPORTS=$(abspath $(DLP_POWER_REPORTS)) \
 	  openroad -threads 4 -no_init -exit -log $(abspath $(DLP_POWER_REPORTS))/power_reports.log \
 	  scripts/power_reports.tcl
 
 $(DLP_POWER_SAIF) &: $(DLP_DB) $(DLP_NETLIST)
 	-cd $(DLP_ROOT) && env DLP_DB=$(abspath $(DLP_DB)) DLP_NETLIST=$(abspath $(DLP_NETLIST)) \
-	  DLP_SPEF=$(abspath $(DLP_SPEF)) DLP_CHECK_WORK=$(abspath $(DLP_POWER_WORK)) scripts/power_ratios.sh
+	  DLP_SPEF=$(if $(filter placement,$(DLP_SPEF)),placement,$(abspath $(DLP_SPEF))) DLP_CHECK_WORK=$(abspath $(DLP_POWER_WORK)) scripts/power_ratios.sh
 
 # VIEW READ-BACK
 # Every hand-off view is loaded by a tool that uses it, and the netlist with the SPEF must give

@@ -44,7 +44,12 @@ foreach macro {fakeram7_128x64 fakeram7_64x256 fakeram_256x128} {
 read_db $::env(DLP_DB)
 set ::clock_tree_built 1
 read_sdc flow/dlp_func.sdc
-read_spef $::env(DLP_SPEF)
+if {$::env(DLP_SPEF) eq "placement"} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(DLP_SPEF)
+}
 set scene [sta::cmd_scene]
 set block [ord::get_db_block]
 
@@ -58,24 +63,28 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     dict set class [$inst getName] sram
   } elseif {[string match ICG* $master]} {
-    set root [regexp {^(parse|join|expand|array|output)_gate\.} [$inst getName]]
+    set root [regexp {^[a-z]+_gate\.gate$} [$inst getName]]
     dict set class [$inst getName] [expr {$root ? "root clock gates" : "leaf clock gates"}]
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
     dict set class [$inst getName] registers
   }
 }
+# The branch of a tree net is the root gate above it, or the port when there is none.
 set pending {}
 foreach name {clk ring_clk} {
-  lappend pending [list [[$block findBTerm $name] getNet] 0]
+  lappend pending [list [[$block findBTerm $name] getNet] 0 $name]
 }
 set seen {}
+set net_branch [dict create]
+set cell_branch [dict create]
 while {[llength $pending] != 0} {
-  lassign [lindex $pending end] net gated
+  lassign [lindex $pending end] net gated branch
   set pending [lrange $pending 0 end-1]
   if {[dict exists $seen [$net getName]]} {
     continue
   }
   dict set seen [$net getName] 1
+  dict set net_branch [$net getName] $branch
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -90,10 +99,27 @@ while {[llength $pending] != 0} {
       dict set class $name [expr {$gated ? "gated clock buffers" : "free-running clock buffers"}]
     }
     set below [expr {$gated || [string match "*clock gates" $kind]}]
+    set next [expr {$kind eq "root clock gates" ? [lindex [split $name .] 0] : $branch}]
+    dict set cell_branch $name $branch
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] $below]
+        lappend pending [list [$output getNet] $below $next]
       }
+    }
+  }
+}
+
+# Registers and macros take the branch of their clock pin's net.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $class $name] || [dict get $class $name] ni {registers sram}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $net_branch [$net getName]]} {
+      dict set cell_branch $name [dict get $net_branch [$net getName]]
+      break
     }
   }
 }
@@ -293,6 +319,7 @@ foreach run $runs {
   set by_place [dict create]
   set by_unit_class [dict create]
   set by_unit_cells [dict create]
+  set by_branch [dict create]
   set ranked {}
   foreach entry $cells {
     lassign $entry cell name kind where
@@ -301,6 +328,11 @@ foreach run $runs {
     add by_unit [lindex [split $where .] 0] $figures
     add by_place $where $figures
     add by_unit_class "[lindex [split $where .] 0] $kind" $figures
+    if {$kind ne "sram" && [dict exists $cell_branch $name]} {
+      set label [expr {[string match delaybuf_* $name] ? "delay buffers" : $kind}]
+      add by_branch "[dict get $cell_branch $name] $label" $figures
+      add by_branch "[dict get $cell_branch $name] standard cells" $figures
+    }
     if {$kind ne "sram"} {
       add by_class "standard cells" $figures
       add by_unit_cells [lindex [split $where .] 0] $figures
@@ -310,6 +342,7 @@ foreach run $runs {
   set power($run) [lindex [dict get $by_class "standard cells"] 3]
   set classes($run) $by_class
   set units($run) $by_unit_cells
+  set branches($run) $by_branch
 
   set file $reports/$run.rpt
   set channel [open $file w]
@@ -344,6 +377,11 @@ foreach run $runs {
   }
   puts $channel "\n[table "By top-level unit and class" $rows]"
   set rows {}
+  foreach key [lsort [dict keys $by_branch]] {
+    lappend rows $key [dict get $by_branch $key]
+  }
+  puts $channel "\n[table "By clock branch and class, clock tree and registers only" $rows]"
+  set rows {}
   foreach key [lsort [dict keys $by_place]] {
     lappend rows $key [dict get $by_place $key]
   }
@@ -365,7 +403,8 @@ puts $channel "Standard-cell power in mW at TT 0.7 V 25 C, SRAM macros apart"
 puts $channel "database $::env(DLP_DB)\n"
 puts $channel [format "  %-28s %9s %9s %9s %9s %9s" "" full partial idle partial% idle%]
 foreach {heading source keys} [list class classes {"free-running clock buffers" "root clock gates" "gated clock buffers" "leaf clock gates" registers combinational "standard cells"} \
-    unit units [lsort [dict keys $units(full)]]] {
+    unit units [lsort [dict keys $units(full)]] \
+    "clock branch" branches [lsort [dict keys $branches(full)]]] {
   puts $channel "  by $heading"
   foreach key $keys {
     set figures {}
