@@ -100,6 +100,33 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL
+
+# DELAY BUFFERS
+# The builder balances the shallow branches against the gated ones with chains of its root
+# buffer. On release 1.0 these chains took 0.87 mW on the free clock in every workload. A
+# BUFx12 that drives only the next link of its chain gives about the delay of a BUFx4 there,
+# at 1.64 against 0.49 fJ of internal energy per edge and 1.30 against 0.57 fF of input at
+# TT, so every link but the last takes a BUFx4. A BUFx2 would save a little more, but it is
+# some 3 ps faster per link, and on a trial the port registers' branch fell up to 45 ps behind
+# the mean arrival.
+set link_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set links 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]} {
+    $inst swapMaster $link_master
+    incr links
+  }
+}
+puts "cts: $links inner delay buffer links swapped to BUFx4_ASAP7_75t_SL"
 detailed_placement
 
 # WIDE LEAVES
@@ -121,6 +148,9 @@ foreach net [$block getNets] {
   set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
       continue
     }
     if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -173,6 +203,164 @@ foreach net [$block getNets] {
 global_connect
 detailed_placement
 puts "cts: $split_leaves driver copies for wide leaves"
+
+# SCAN ORDER
+# The scan stage ordered each chain by leaf gate before the tree existed. The builder then
+# spread the flops of one gate over several leaf buffers, and on release 1.0 the shift paths
+# between two leaves of one gate took 1,373 hold cells, which switch with the functional data
+# in every workload. Each chain keeps its flops and its two ends. Its inner flops are grouped
+# by the net above their leaf, then by the leaf, in the order in which each first appears.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  # Repair may have put repeaters on a long chain net.
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+proc reaches {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [reaches [[$inst findITerm Y] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc chain_flops {chain} {
+  set net [[[$::block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  set flops {}
+  while {[set iterm [scan_load $net]] ne "NULL"} {
+    lappend flops [$iterm getInst]
+    set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+  if {![reaches $net [[[$::block findInst scan_out_buffer_$chain] findITerm A] getNet]]} {
+    error "cts: chain $chain does not reach scan_out\[$chain\]"
+  }
+  return $flops
+}
+
+proc clock_parent {net} {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  return [[$input getNet] getName]
+}
+
+# The clock port above a tree net.
+proc clock_port {net} {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  clock_port [$::block findNet [clock_parent $net]]
+}
+
+set chain_clocks [dict create]
+for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
+  set first [lindex [chain_flops $chain] 0]
+  dict set chain_clocks $chain [clock_port [[$first findITerm CLK] getNet]]
+}
+
+set leaf_changes_before 0
+set leaf_changes_after 0
+set relinked 0
+set chain_names [dict create]
+foreach chain [lsort -integer [dict keys $chain_clocks]] {
+  set flops [chain_flops $chain]
+  set parents [dict create]
+  set leaves [dict create]
+  set keyed {}
+  set index 0
+  foreach inst [lrange $flops 1 end-1] {
+    set leaf [[$inst findITerm CLK] getNet]
+    set parent [clock_parent $leaf]
+    if {![dict exists $parents $parent]} {
+      dict set parents $parent [dict size $parents]
+    }
+    if {![dict exists $leaves [$leaf getName]]} {
+      dict set leaves [$leaf getName] [dict size $leaves]
+    }
+    lappend keyed [list $inst [dict get $parents $parent] [dict get $leaves [$leaf getName]] $index]
+    incr index
+  }
+  set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set order [concat [lrange $flops 0 0] [lmap entry $keyed { lindex $entry 0 }] [lrange $flops end end]]
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set previous [lindex $order [expr {$position - 1}]]
+    set inst [lindex $order $position]
+    set before [lindex $flops [expr {$position - 1}]]
+    incr leaf_changes_before [expr {[[$before findITerm CLK] getNet] ne [[[lindex $flops $position] findITerm CLK] getNet]}]
+    incr leaf_changes_after [expr {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]}]
+    set input [$inst findITerm SI]
+    set wanted [[$previous findITerm QN] getNet]
+    if {[$input getNet] ne $wanted} {
+      $input disconnect
+      $input connect $wanted
+      incr relinked
+    }
+  }
+  dict set chain_names $chain [lmap inst $order { $inst getName }]
+}
+
+# Repeaters left without a load go.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$output getITerms] {
+      incr used [$iterm isInputSignal]
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
+}
+
+# The chains are traced again and must hold the new order.
+set channel [open $report/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chain_clocks]] {
+  set names [lmap inst [chain_flops $chain] { $inst getName }]
+  if {$names ne [dict get $chain_names $chain]} {
+    error "cts: chain $chain does not hold its new order"
+  }
+  puts $channel "chain $chain clock [dict get $chain_clocks $chain] length [llength $names] scan_in\[$chain\] -> scan_out\[$chain\]"
+  foreach name $names {
+    puts $channel "  $name"
+  }
+}
+close $channel
+puts "cts: $relinked scan inputs relinked, leaf changes along the chains $leaf_changes_before -> $leaf_changes_after"
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
@@ -240,7 +428,16 @@ proc arrival {pin} {
 
 
 
-# Candidates of each macro: {net, arrival at its driver, distance to the pin in um}.
+# Candidates of each macro: {net, arrival at its driver, distance to the pin in um}. A root
+# gate's own output drives the wires to two macros at most. On a trial with the write gate all
+# four join macros hung there, and the gate's output reached 213 ps of slew at FF. On another,
+# the two macros that gained most took it and the other two a net below: the gate's output
+# slowed the whole branch, and the four arrived 103 to 154 ps after their targets, where the
+# rule below leaves them 37 to 41 ps after.
+set macros_of [dict create]
+foreach entry $sram_clocks {
+  dict lappend macros_of [lindex $entry 1] [lindex $entry 0]
+}
 set branches {}
 set index 0
 foreach entry $sram_clocks {
@@ -259,6 +456,10 @@ foreach entry $sram_clocks {
   foreach net $nets {
     set driver [driver_pin $net]
     if {$driver eq "NULL"} {
+      continue
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]
+        && [llength [dict get $macros_of $root_name]] > 2} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
