@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work started, by reading concrete
 cases through it. A second reading of the plan followed and added DR14 to DR19, and a reading of the clocking change
 at RTL freeze added DR20 to DR22. DR23 came from the sign-off crossing check, and DR24 from the
-clock tree stage's report of the port registers' arrival. Every finding below
+clock tree stage's report of the port registers' arrival. A reading of the release 1.1 clocking change
+(the write gate, the tree's delay links and the scan order after the tree) added DR25 to DR29. Every finding below
 changed the plan except DR12. The last column names the bench run (``+test=NAME``) or the flow run that
 covers the finding.
 
@@ -172,3 +173,41 @@ covers the finding.
      - Every clock gate takes its SLVT twin in the clock tree stage, before the tree is built
        (commit 7e16f32).
      - ``5_cts`` port arrival report, sign-off ``clocks``
+   * - DR25
+     - The plan put the write buffers on ``clk_write`` without saying where their valid bits are.
+       After a time-out close with a dirty lane and the input idle, the flush load is clocked but
+       a valid bit on the stopped clock never clears, so the half never closes. Run-list entries
+       cleared at a release or a header would likewise keep stale values.
+     - serious
+     - Only data is on ``clk_write``. The dirty and valid bits, word indices, run counts, positions
+       and half states stay on the join gate, and entries past the run count are never read. The
+       plan says so.
+     - assertion ``store_inside_section`` in every bench run; bench ``timeout``
+   * - DR26
+     - A port branch hung on a delay chain's net adds load to a delay link, which slows that link and
+       moves the rest of the chain with it, while only the port registers are measured.
+     - moderate
+     - The tree stage measures the port registers after every move, and the ECO stage moves them
+       again on extracted wires. The other sinks below the link take the shift through timing
+       repair.
+     - ``5_cts`` port arrival report at SS and FF, sign-off ``clocks`` on the release 1.1 run
+   * - DR27
+     - Joints between leaf groups that remain after the scan re-order share only part of the tree,
+       and a direct ``QN`` to ``SI`` path there fails hold in ``shift``.
+     - moderate
+     - The groups keep the order of their first flop, so a chain leaves a root gate's subtree once
+       or twice, and the tree stage's hold repair covers the remaining joints as before.
+     - sign-off ``slack`` in ``shift`` at SS and FF
+   * - DR28
+     - CI's chain check sees the chains before the tree is built, so a re-order that lost a flop or
+       an end would first show in a full run.
+     - minor
+     - The tree stage traces every chain again and fails on any difference, and writes the chain
+       report that the scan shift simulation of the final netlist compares with.
+     - ``check-scan-flush`` on ``6_final.v``
+   * - DR29
+     - The plan gave the full-load input as under 0.2% of the stream's capacity. 6,576 bytes per
+       symbol against 8 bytes in each of 43,886 cycles is 1.87%.
+     - minor
+     - Figure corrected. The conclusion that the input is lightly loaded holds.
+     - none needed

@@ -112,7 +112,7 @@ to 3, so one expanded symbol is broadcast to all MACs in a cycle.
    * - Throughput
      - 76.8 M RE/s, 1.67 times the 46.0 M RE/s of half a carrier
    * - Input at full load (four layers, 256QAM)
-     - 6,576 bytes per symbol, under 0.2% of the stream's capacity
+     - 6,576 bytes per symbol, 1.9% of the stream's capacity
    * - Unpacking at one RE per cycle
      - 6,576 cycles per symbol
 
@@ -307,6 +307,33 @@ flops count as port registers. Clock gates are ICG
 cells with ``scan_en`` on their test enable. Each unit's branch (parser and loader, join, expanders,
 array, output) has a gate at its root, so that in idle the tree below it stops. At least 85% of the
 flops sit behind clock gates.
+
+The join writer's storage has a root gate of its own (``write_gate``, clock ``clk_write``). It
+clocks only data: the open words and the write buffers' data and address in the four lanes, and the
+run-list entries of both halves, about 3,000 flops. Every bit that says whether such data is valid
+stays on the join gate (the dirty bits, the buffers' valid bits, the word indices, the run counts, the
+positions and the half states), as do the writer's section control, the reader and the four join
+macros, which must run during the whole read-out. A release or a new header therefore changes
+nothing on ``clk_write``, and run-list entries past the run count are never read. The write gate is enabled while a section is between its
+header and its append (``state_q`` not idle), or while any lane holds an open word whose half asks
+for a flush. Both terms come straight from registers, because the gate sees the clock at the top of
+the tree. Every store and every run-list append happens inside a section, which an assertion in the
+writer checks in every bench run, and a flush load needs a dirty open word with a flush request, so
+no write falls on a closed clock. On release 1.0 the join branch stayed at 95% of its full-load power
+in the ``partial`` run, because the halves are never both free under traffic and the join gate
+stays open.
+
+The tree builder balances shallow branches with chains of delay buffers. Every link of a chain
+except the last is a BUFx4, which gives about the delay of the builder's BUFx12 where it drives only
+the next link, at under a third of its internal energy per edge. A BUFx2 is some 3 ps faster per
+link and left the port registers' branch up to 45 ps behind the mean arrival on a trial. The
+builder's dummy loads stay, since the branches are balanced with them. After the tree is built, each scan chain is ordered again
+by the net above each flop's leaf and then by the leaf, with the same flops and ends, so that
+neighbours on a chain share a leaf and most shift paths need no hold cells. The groups keep the
+order of their first flop, so a chain still leaves each root gate's subtree once or twice, and the
+tree stage's hold repair covers the joints that remain. The stage traces every chain again after the
+re-order, fails when a chain lost a flop or an end, and writes the chain report that the scan shift
+simulation of the final netlist compares with.
 
 In the clock tree, SRAM clock pins get their own branch, 100 ps ahead of their unit's registers at SS,
 so that the macros' 50 ps of input hold is met by the tree, and the port registers of both streams sit on one balanced branch along the south edge. All
