@@ -240,6 +240,16 @@ proc join_port_leaves {block registers limit {max_joins 4}} {
       if {[dict exists $joins [$net getName]] && [dict get $joins [$net getName]] >= $max_joins} {
         continue
       }
+      # The donor's driver must be near too. On the release 1.1 run departed joined a net whose
+      # driver stood 117 um away, and its clock pin reached 103 ps of slew at TT.
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu > 60.0} {
+        continue
+      }
       $pin disconnect
       $pin connect $net
       dict set ::port_offset_correction $register [dict get $::port_offset_correction $donor]
@@ -456,7 +466,9 @@ proc split_wide_port_leaves {block registers span} {
           set drives 1
         }
       }
-      if {$drives} {
+      # A buffer below the leaf stays with its driver. On the release 1.1 run the tree's
+      # max-length buffer on the leaf of departed kept that 185 um leaf whole.
+      if {$drives && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         set leaf 0
         break
       }
@@ -749,6 +761,33 @@ if {!$null_eco} {
 foreach inst $kept_cells {
   $inst setDoNotTouch 0
 }
+
+# A repair stopped by GRT-0703 can leave a removed buffer in the block with no pin connected
+# (hold4016 on the release 1.1 run, caught by sign-off's structure check).
+set orphans 0
+foreach inst [$block getInsts] {
+  set signal_pins 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr signal_pins
+    if {[$iterm getNet] ne "NULL"} {
+      incr connected
+    }
+  }
+  if {$signal_pins > 0 && $connected == 0} {
+    odb::dbInst_destroy $inst
+    incr orphans
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: $orphans cells without any signal connection removed"
 
 # Only the new and resized cells move. A resized cell kept its name, so it is told apart by
 # its master: locked in place, a cell that grew overlapped its neighbors in a trial on the
