@@ -240,16 +240,6 @@ proc join_port_leaves {block registers limit {max_joins 4}} {
       if {[dict exists $joins [$net getName]] && [dict get $joins [$net getName]] >= $max_joins} {
         continue
       }
-      # The donor's driver must be near too. On the release 1.1 run departed joined a net whose
-      # driver stood 117 um away, and its clock pin reached 103 ps of slew at TT.
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      if {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu > 60.0} {
-        continue
-      }
       $pin disconnect
       $pin connect $net
       dict set ::port_offset_correction $register [dict get $::port_offset_correction $donor]
@@ -466,9 +456,7 @@ proc split_wide_port_leaves {block registers span} {
           set drives 1
         }
       }
-      # A buffer below the leaf stays with its driver. On the release 1.1 run the tree's
-      # max-length buffer on the leaf of departed kept that 185 um leaf whole.
-      if {$drives && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {$drives} {
         set leaf 0
         break
       }
@@ -555,6 +543,56 @@ proc split_wide_port_leaves {block registers span} {
   estimate_parasitics -placement
 }
 
+# A port register's clock net whose driver stands far from its registers is driven from their
+# middle instead, when that driver is the only load of its own input. On the first release 1.1
+# run departed and m_axis_tvalid joined the clock net of spare_valid, whose driver, a
+# max-length buffer of the tree, stood 117 um away, and their clock pins reached 103 ps of slew
+# at TT. The extracted wires of the repair below miss the moved pins, so its clock pin slew
+# rounds did not see them.
+proc move_far_port_drivers {block registers distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach register $registers {
+    set net [[clock_pin_of [$block findInst $register]] getNet]
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      continue
+    }
+    set input [[$cell findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set middle_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set middle_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    lassign [$cell getLocation] x y
+    set far [expr {double(abs($middle_x - $x) + abs($middle_y - $y)) / $dbu}]
+    if {$far <= $distance} {
+      continue
+    }
+    $cell setLocation $middle_x $middle_y
+    $cell setPlacementStatus PLACED
+    puts [format "eco: clock driver %s moved %.0f um to the middle of the %d loads of %s" \
+      [$cell getName] $far [llength $xs] $name]
+  }
+  estimate_parasitics -placement
+}
+
 # The whole branch of a clock gate comes first. On the twelfth pass's route the 256 m_axis_tdata
 # registers below one gate stood 30 to 44 ps late on the corrected estimate, 21 ps on the tree
 # stage's estimate, where no net up the gate's delay chain came 5 ps nearer. Moving their five
@@ -582,6 +620,7 @@ if {!$null_eco} {
   # port register items passed there.
   join_port_leaves $block $port_regs 36.0
   delay_early_registers $block $port_regs 30.0
+  move_far_port_drivers $block $port_regs 80.0
   port_arrival_report $port_regs
 }
 set port_offset_correction [dict create]
