@@ -543,19 +543,20 @@ proc split_wide_port_leaves {block registers span} {
   estimate_parasitics -placement
 }
 
-# A port register's clock net whose driver stands far from its registers is driven from their
-# middle instead, when that driver is the only load of its own input. On the first release 1.1
-# run departed and m_axis_tvalid joined the clock net of spare_valid, whose driver, a
-# max-length buffer of the tree, stood 117 um away, and their clock pins reached 103 ps of slew
-# at TT. The extracted wires of the repair below miss the moved pins, so its clock pin slew
-# rounds did not see them.
-proc move_far_port_drivers {block registers distance} {
+# A port register's clock net whose driver stands far from its loads takes a buffer at their
+# middle, which drives them. On the first release 1.1 run departed and m_axis_tvalid joined the
+# clock net of spare_valid, whose driver, a max-length buffer of the tree, stood 117 um away,
+# and their clock pins reached 103 ps of slew at TT. The extracted wires of the repair below
+# miss the moved pins, so its clock pin slew rounds did not see them. Moving that driver instead
+# would have lengthened an upper net of the port branch.
+proc buffer_far_port_loads {block registers distance} {
   set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
   foreach register $registers {
     set net [[clock_pin_of [$block findInst $register]] getNet]
     dict set nets [$net getName] $net
   }
+  set index 0
   dict for {name net} $nets {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -565,14 +566,12 @@ proc move_far_port_drivers {block registers distance} {
     if {![string match BUF* [[$cell getMaster] getName]]} {
       continue
     }
-    set input [[$cell findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
-      continue
-    }
+    set loads {}
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
+        lappend loads $iterm
         lassign [[$iterm getInst] getLocation] x y
         lappend xs $x
         lappend ys $y
@@ -585,10 +584,20 @@ proc move_far_port_drivers {block registers distance} {
     if {$far <= $distance} {
       continue
     }
-    $cell setLocation $middle_x $middle_y
-    $cell setPlacementStatus PLACED
-    puts [format "eco: clock driver %s moved %.0f um to the middle of the %d loads of %s" \
-      [$cell getName] $far [llength $xs] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] port_clock_buffer_$index]
+    $buffer setLocation $middle_x $middle_y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block port_clock_net_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts [format "eco: %d loads of %s, %.0f um from its driver, moved to a buffer at their middle" \
+      [llength $loads] $name $far]
+    incr index
   }
   estimate_parasitics -placement
 }
@@ -620,7 +629,7 @@ if {!$null_eco} {
   # port register items passed there.
   join_port_leaves $block $port_regs 36.0
   delay_early_registers $block $port_regs 30.0
-  move_far_port_drivers $block $port_regs 80.0
+  buffer_far_port_loads $block $port_regs 80.0
   port_arrival_report $port_regs
 }
 set port_offset_correction [dict create]
