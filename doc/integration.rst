@@ -7,16 +7,23 @@ edge. Its register ring and clock pins are on the north edge. The chip places fo
 per carrier. The function, clocks and floorplan are in the Crewel-DLP block plan, and the ports,
 message formats and registers in the Crewel-DLP interface specification.
 
-The block is signed off. Every figure below comes from the release run: one unattended ``make
-signoff`` from a clean checkout at commit 3138b74 (RTL 400da6e), which rebuilt the thirteenth
-layout pass's database in one piece and gave ``SIGNOFF PASS``. Its build folder is called the
-release build below, with the views in its ``views`` folder and the sign-off report in
-``build/signoff/dlp``. Each table names the file or check that produced it.
+The block is signed off. Every figure below comes from the release 1.1 run: one unattended
+``make signoff`` from a clean checkout at commit 0f469f0 (RTL 5c06172), which gave
+``SIGNOFF PASS``, and in which every check of the project's own scripts passed. Its build folder
+is called the release 1.1 build below, with the views in its ``views`` folder and the sign-off
+report in ``build/signoff/dlp``. Each table names the file or check that produced it.
 
-Since the eighth pass, the ninth pass (RTL 400da6e) changed three things that an integrator sees.
-The M5 and M6 straps are at 5.4 um, so the block's own IR drop is higher. Each core scan chain
-starts and ends on a stream port register. ``s_axis_tready`` and ``m_axis_tvalid`` are qualified
-by a reset copy released one cycle after the core reset.
+Release 1.1 changed these things that an integrator sees, against release 1.0 (commit 3138b74):
+
+- The join writer's storage has its own root clock gate (``write_gate``, clock ``clk_write``), so
+  there are six root gates.
+- Every scan chain keeps its flops, its first and last flop and its length, but the order of the
+  flops inside each chain changed. The chains are ordered again by clock leaf after the tree is
+  built, which relinked 3,434 scan inputs in the release 1.1 run.
+- The clock insertion delays changed, and the ``clk`` pin load rose from 11.15 to 15.49 fF at SS.
+- The power figures changed. The partial-load ratio fell from 49.13% to 44.06%.
+
+The outline, the pins, the supply straps and the chains' ports and lengths did not change.
 
 Outline and pins
 ----------------
@@ -24,8 +31,8 @@ Outline and pins
 The outline was fixed at RTL freeze. All signal pins are 0.024 by 0.240 um rectangles on M5 at
 the die edge, in the order of the committed pin files read from west to east
 (``flow/pins_south.txt`` and ``flow/pins_north.txt``). The die and pins below are read from the
-release build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the rows
-of its ``6_final.def``.
+release 1.1 build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the
+rows of its ``6_final.def``.
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +109,10 @@ Supplies and IR drop
 
 The grid ends in 21 M9 straps per rail, 1.6 um wide, running the height of the core
 (y = 1.071 to 183.069 um) at a 10.8 um pitch, VSS 2 um west of each VDD strap. These straps are
-the block's supply pins in the abstract (``views/dlp.lef`` of the release build). The top-level M9 or
-bump grid must land on every strap.
+the block's supply pins in the abstract (``views/dlp.lef`` of the release 1.1 build). The top-level
+M9 or bump grid must land on every strap.
 
-The drop is from sign-off's ``ir`` check in the release run's sign-off
+The drop is from sign-off's ``ir`` check in the release 1.1 run's sign-off
 (``build/signoff/dlp/report.json``):
 
 .. list-table::
@@ -121,14 +128,14 @@ The drop is from sign-off's ``ir`` check in the release run's sign-off
      - 39%
    * - VSS
      - 21 on M9
-     - 0.697% (4.88 mV)
-     - 35%
+     - 0.647% (4.53 mV)
+     - 32%
 
 The analysis is static, with ideal supplies at the straps, at the bench's full-load power
-(67.47 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty
-power). The worst points are the section table's macro on VDD and a join clock buffer on VSS.
-Because the drops of the levels add, the chip's grid down to the M9 straps may take at most 1.21%
-on VDD and 1.30% on VSS. The figure rests on the assumed macro power and is an estimate.
+(66.28 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty
+power). The worst point on both rails is the section table's macro. Because the drops of the
+levels add, the chip's grid down to the M9 straps may take at most 1.21% on VDD and 1.35% on
+VSS. The figure rests on the assumed macro power and is an estimate.
 
 Clocks and resets
 -----------------
@@ -166,9 +173,9 @@ constraint between ``clk`` and ``ring_clk`` beyond declaring them asynchronous.
 The block's clock trees are built. The timing models give the insertion delay from each clock pin
 to the registers, which the top-level tree should balance against. The table reads the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and the ``clk`` pin capacitance of
-``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release build.
+``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release 1.1 build.
 
-.. list-table:: Clock insertion delay in the release build's timing models, rise (ps)
+.. list-table:: Clock insertion delay in the release 1.1 build's timing models, rise (ps)
    :header-rows: 1
 
    * - Corner
@@ -178,23 +185,23 @@ to the registers, which the top-level tree should balance against. The table rea
      - ``ring_clk`` max
      - ``clk`` pin load (fF)
    * - SS 0.63 V 100 C
-     - 118.0
-     - 476.9
-     - 159.0
-     - 191.5
-     - 11.15
+     - 96.8
+     - 452.8
+     - 163.0
+     - 192.6
+     - 15.49
    * - TT 0.7 V 25 C
-     - 97.0
-     - 374.2
-     - 126.4
-     - 153.3
-     - 11.35
+     - 80.5
+     - 347.9
+     - 130.1
+     - 153.0
+     - 15.62
    * - FF 0.77 V 0 C
-     - 85.6
-     - 319.1
-     - 108.5
-     - 132.3
-     - 11.65
+     - 71.5
+     - 293.3
+     - 111.5
+     - 130.7
+     - 15.82
 
 The stream port registers sit on one balanced branch near the mean arrival, and the port budgets
 below count from that mean, not from the pin.
@@ -203,11 +210,11 @@ Port budgets
 ------------
 
 The specification gives the budget outside the block. The slack left is the worst of each
-interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views of
-the release build, read back by ``scripts/check_views.sh`` in its ``make signoff``. Hold at FF is not in
-this table.
+interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views of the
+release 1.1 build, read back by ``scripts/check_views.sh`` in its ``make signoff``. Hold at FF is
+not in this table.
 
-.. list-table:: Port budgets, view read-back in the release run
+.. list-table:: Port budgets, view read-back in the release 1.1 run
    :header-rows: 1
 
    * - Interface
@@ -216,52 +223,53 @@ this table.
      - Hold slack (ps)
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (in)
      - 330
-     - 36.4
-     - 62.0
+     - 47.1
+     - 52.6
    * - ``s_axis_tready`` (out)
      - 330
-     - 192.1
-     - 209.8
+     - 175.2
+     - 210.7
    * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` (out)
      - 410
-     - 37.9
-     - 121.0
+     - 66.6
+     - 136.4
    * - ``m_axis_tready`` (in)
      - 410
-     - 50.9
-     - 103.7
+     - 46.4
+     - 72.7
    * - ``ring_in_data``, ``ring_in_valid``
      - 9,000
-     - 10,786
-     - 21.9
+     - 10,817
+     - 14.9
    * - ``ring_out_data``, ``ring_out_valid``
      - 9,000
-     - 10,531
-     - 158.5
+     - 10,667
+     - 180.0
    * - ``scan_in`` (functional mode)
      - 330
-     - 193.2
-     - 41.2
+     - 199.7
+     - 15.9
    * - ``scan_out`` (functional mode)
      - 330
-     - 92.7
-     - 196.0
+     - 75.2
+     - 193.5
 
-Sign-off's ``slack`` check in the release run finds no hold miss at any corner. The worst
-endpoints in the functional mode have 21.9 ps at SS (``ring_in_data[6]``), 14.5 ps at TT and
-5.0 ps at FF, both on scan paths (into the join writer at TT and the section rows at FF). ``m_axis_tuser[5:4]`` are constant zero,
-because ``symbolId`` never exceeds 13.
+Sign-off's ``slack`` check in the release 1.1 run finds no hold miss at any corner. The worst
+endpoints in the functional mode have 14.9 ps at SS (``ring_in_data[5]``), 11.5 ps at TT and
+4.9 ps at FF. At TT and FF the worst path runs from ``scan_in[7]`` into the scan input of the
+``m_axis_tdata[122]`` port register. ``m_axis_tuser[5:4]`` are constant zero, because
+``symbolId`` never exceeds 13.
 In scan shift every port has a quarter of the 8 ns period outside the block.
 
 Scan
 ----
 
 Every functional flop is on a chain except the seven reset synchronizer flops, as
-``make check-floorplan`` counts them in the release run. Clock gates take ``scan_en`` on their
+``make check-floorplan`` counts them in the release 1.1 run. Clock gates take ``scan_en`` on their
 test enable, so all gates are open in shift. ``scan_en`` must be held low in the functional mode.
 No chain mixes clocks, so there are no lockup latches, and both clocks run at 125 MHz in shift.
 
-.. list-table:: Chains of the release build (``reports/scan_chains.txt``)
+.. list-table:: Chains of the release 1.1 build (``reports/scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -277,9 +285,10 @@ No chain mixes clocks, so there are no lockup latches, and both clocks run at 12
      - 704
      - ``scan_in[15]`` to ``scan_out[15]``
 
-The chains hold 13,792 flops. Because the scan ports carry the deframer's budget in the functional
-mode, the first and last flop of each chain count as port registers there. Capture at speed and
-the test patterns are outside this block's deliverables.
+The chains hold 13,792 flops. Their ports, lengths and first and last flops are those of release
+1.0, and only the order inside each chain differs. Because the scan ports carry the deframer's
+budget in the functional mode, the first and last flop of each chain count as port registers
+there. Capture at speed and the test patterns are outside this block's deliverables.
 
 Register ring
 -------------
@@ -321,10 +330,11 @@ Power
 Power is computed at TT 0.7 V 25 C on the routed netlist with the flow's extraction, from the
 bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. Standard-cell figures exclude the SRAM
 macros, whose Liberty power is typical only. The figures are from the power check's script
-(``scripts/power_ratios.sh``, the script of ``make check-power``) in the release run's ``make
-signoff``, and the full reports from ``make power-reports`` in the release build's ``reports/power``.
+(``scripts/power_ratios.sh``, the script of ``make check-power``) in the release 1.1 run's ``make
+signoff``, and the full reports from ``make power-reports`` in the release 1.1 build's
+``reports/power``.
 
-.. list-table:: Power of the bench runs, release run
+.. list-table:: Power of the bench runs, release 1.1 run
    :header-rows: 1
 
    * - Run
@@ -333,30 +343,34 @@ signoff``, and the full reports from ``make power-reports`` in the release build
      - Limit
      - SRAM macros, Liberty (mW)
    * - ``full`` (four layers, all 137 PRBs)
-     - 19.03
+     - 17.85
      - 100%
      -
      - 21.35
    * - ``partial`` (two layers on 69 of 137 PRBs)
-     - 9.35
-     - 49.13%
+     - 7.87
+     - 44.06%
      - 50%
      - 19.71
    * - ``idle`` (configured, no traffic)
-     - 1.86
-     - 9.77%
+     - 1.48
+     - 8.31%
      - 15%
      - 1.22
 
-The multiply-accumulate lanes fall to a third of their full-load power in the ``partial`` run,
-because their operand registers load only for an active layer on an enabled antenna. The clock
-tree does not fall as far. Its free-running buffers take 1.32 mW in every run, and the branches
-below the array and join root gates stay open for the whole read-out. More than half of the
-partial-load power is clock tree, and the margin under the limit is 0.165 mW in the release run.
-Clock power added in a later pass raises both runs, and about 0.35 mW of it would reach the
-limit. The sign-off command's
-own total for the ``full`` run in the release run is 67.47 mW (its ``power`` check), with the
-macros at 3 mW each on top of their Liberty power.
+In the ``partial`` run the array falls to 37% of its full-load power, and the registers below the
+array root gate to 33%, because the operand registers of the multiply-accumulate lanes load only
+for an active layer on an enabled antenna. The clock tree does not fall as far. Its free-running
+buffers take 0.92 mW in every run, and the branches below the join and output root gates keep 94%
+and 102% of their full-load power. The clock network (buffers and gates) takes 3.48 mW, 44% of the
+partial-load power. These shares are from ``reports/power/summary.rpt`` of the release 1.1 build.
+
+The specification's limit for the ``partial`` run is 50% of full load, 8.93 mW in the release 1.1
+run, which leaves a margin of 1.06 mW. Release 1.1 has its own target of at most 45% (8.03 mW),
+and the margin under it is 0.167 mW. Clock power added in a later change raises both runs, so
+about 2.1 mW of it would reach the limit and about 0.30 mW would reach the 45% target. The
+sign-off command's own total for the ``full`` run in the release 1.1 run is 66.28 mW (its
+``power`` check), with the macros at 3 mW each on top of their Liberty power.
 
 Views
 -----
@@ -397,9 +411,10 @@ fails when a view does not load or disagrees with the others.
      - all
      - OpenSTA, with the netlist and SPEF
 
-In the release run the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
-read-back, give a setup slack of +0.41 ps, against the flow's +0.4 ps in ``logs/6_final.log``. The port budgets in the SDC views refer to the register
-nearest the mean clock arrival by ``-reference_pin``, so they stay valid only with this netlist.
+In the release 1.1 run the netlist and SPEF, timed with ``dlp_func.sdc`` at SS by the view
+read-back, give a setup slack of +17.77 ps, against the flow's +17.8 ps in ``logs/6_final.log``.
+The port budgets in the SDC views refer to the register nearest the mean clock arrival by
+``-reference_pin``, so they stay valid only with this netlist.
 
 The timing models are written from the functional constraints without driving cells, because a
 driving cell on the clock pin would be counted into every arc and the top level adds its own
@@ -420,8 +435,8 @@ estimates:
 The kit has no layout for the SRAM macros, so ``dlp.gds`` holds them as empty cells, and the
 macro layouts must be merged before chip DRC and LVS.
 
-The release run's sign-off gives ``SIGNOFF PASS``. Its route has no violation, DRC
-(the deck on 88 of the die's 437 windows) and LVS pass, slew and capacitance are within the
-library's limits at every corner, every port register is within 31.6 ps of the mean clock
-arrival against 40.7 ps, and the worst clock pin slew is 52.6 ps at TT against 60 ps. Setup at SS
-has 0.4 ps of margin.
+The release 1.1 run's sign-off gives ``SIGNOFF PASS``. Its route has no violation, DRC (the deck on
+88 of the die's 437 windows) and LVS pass, and slew and capacitance are within the library's limits
+at every corner. Every port register is within 39.1 ps of the mean clock arrival at SS against
+40.7 ps, and the worst clock pin slew is 47.0 ps at TT against 60 ps. Setup at SS has 17.8 ps of
+margin.

@@ -327,7 +327,7 @@ The tree builder balances shallow branches with chains of delay buffers. Every l
 except the last is a BUFx4, which gives about the delay of the builder's BUFx12 where it drives only
 the next link, at under a third of its internal energy per edge. A BUFx2 is some 3 ps faster per
 link and left the port registers' branch up to 45 ps behind the mean arrival on a trial. The
-builder's dummy loads stay, since the branches are balanced with them. After the tree is built, each scan chain is ordered again
+builder's dummy loads stay. After the tree is built, each scan chain is ordered again
 by the net above each flop's leaf and then by the leaf, with the same flops and ends, so that
 neighbours on a chain share a leaf and most shift paths need no hold cells. The groups keep the
 order of their first flop, so a chain still leaves each root gate's subtree once or twice, and the

@@ -319,3 +319,73 @@ means the stage did not produce the figure.
      - 0
      - 10,978
      - ``release_run.rst``
+   * - release 1.0's tree stage rebuilt, power split by clock branch
+     - 3138b74, ``make cts`` in a fresh clone; power check and reports of f5a9f44 with placement parasitics
+     - clock tree; partial ratio 49.24%, idle 9.62%, full 19.39 mW; 3,818 hold cells, 2,066 of them serving scan inputs
+     - +10.0
+     - 0
+     - -65.0
+     - -
+     - -
+     - 11,115
+     - ``power_recovery.rst``
+   * - write gate, first tree
+     - 5c06172 RTL with the delay links, scan order and wide-leaf cut of f54cb20, no SRAM candidate rule
+     - clock tree; all four join macros on the join gate's output, 213 ps of slew at FF, hold -18 ps on join ``wd_in``, TNS -1,035 ps at FF
+     - +3.8
+     - 0
+     - -41.8
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
+   * - write gate, SRAM candidate rule
+     - f54cb20 (RTL 5c06172)
+     - clock tree; partial ratio 44.17%, idle 8.25%, full 18.22 mW; 3,396 hold cells, 921 serving scan inputs, 1,667 serving SRAM inputs
+     - +4.9
+     - 0
+     - -42.4
+     - -
+     - -
+     - 11,081
+     - ``power_recovery.rst``
+   * - two join macros on the join gate's output
+     - f54cb20 with the SRAM rule changed, not kept
+     - clock tree; join macros 103 to 154 ps after their targets, hold TNS -490.4 ps at FF
+     - +9.8
+     - 0
+     - -38.4
+     - -
+     - -
+     - 11,290
+     - ``power_recovery.rst``
+   * - release 1.1, first attempt
+     - 365740b from a clean build folder of a fresh clone (RTL 5c06172), ``make signoff``
+     - every stage to GDS, views, sign-off and own checks in 1 h 59 min; ``SIGNOFF FAIL`` on ``structure`` (``hold4016`` left unconnected by a stopped ECO repair) and ``clocks`` (103 ps of clock pin slew at ``departed``); partial ratio 44.01%, idle 8.22%, full 17.83 mW
+     - +17.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 10,945
+     - ``release_1_1.rst``
+   * - ECO stage tests on the first attempt's route
+     - 39b2598, ba72db0 and 0f469f0, ``make eco`` on a copy of its build folder
+     - port register moves only, stopped before the ECO route; the split of the leaf of ``departed`` left it 63 ps late, the driver move found no driver alone on its input, the buffer at the loads' middle kept the worst port register at +29.0 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_1.rst``
+   * - release 1.1 run: one unattended ``make signoff`` from a clean checkout
+     - 0f469f0 from a clean build folder of a fresh clone (RTL 5c06172), ``make signoff``
+     - every stage to GDS with the ECO and hold stages, views, sign-off (``SIGNOFF PASS``, 29 passed, 5 not applicable) and own checks, all passing, in 2 h 02 min; partial ratio 44.06%, idle 8.31%, full 17.85 mW; port registers 39.1 ps off the mean at SS, clock pin slew 47.0 ps at TT; ``signoff run --release`` gives ``SIGNOFF PASS``
+     - +17.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,946
+     - ``release_1_1.rst``

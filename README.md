@@ -9,116 +9,139 @@ macros.
 
 ![Routed design](runs/routed.png)
 
-*The release run's final database (commit 3138b74, RTL 400da6e, `make signoff` in a clean
-build folder): the nine SRAM macros, the signal wires, and the stream ports along the south edge.
-Written by `flow/finish.tcl` from `6_final.odb`.*
+*The release 1.1 run's final database (commit 0f469f0, RTL 5c06172, `make signoff` in a
+clean build folder): the nine SRAM macros, the signal wires, and the stream ports along the south
+edge. Written by `flow/finish.tcl` from `6_final.odb`.*
 
 The plan is in [doc/plan.rst](doc/plan.rst), the ports, message formats and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
+## Releases
+
+| Release | Commit | RTL | What changed | Rebuild |
+| --- | --- | --- | --- | --- |
+| 1.1 | 0f469f0 | 5c06172 | standard-cell power at partial load: a root clock gate of its own for the join writer's storage, smaller delay links in the clock tree, scan chains ordered again after the tree, wide leaves cut by the tree stage (`runs/power_recovery.rst`) | `git checkout 0f469f0`, link `build/` to an empty folder, `make signoff` |
+| 1.0 | 3138b74 | 400da6e | first sign-off (`runs/release_run.rst`) | `git checkout 3138b74`, link `build/` to an empty folder, `make signoff` |
+
+Each release is one unattended `make signoff` from a clean checkout of its commit, whose
+`signoff run --record` gave `SIGNOFF PASS` and wrote `runs/signoff.csv`, with every own check
+passing, and `signoff run signoff/dlp.toml --release` then passed on its build folder
+(`runs/release_run.rst`, `runs/release_1_1.rst`). The flow runs at fixed thread counts so that
+a rebuild repeats; release 1.0's run matched an earlier build of the same commit, and release
+1.1's matched its first attempt up to the detailed route. The commits after 0f469f0 change only
+the README, the integration notes, the plan's wording and the run records under `runs/`; none of
+them is an input of the flow.
+
 ## Targets and results
 
-The design is signed off. One unattended `make signoff` from a clean checkout, the release run
-(`runs/release_run.rst`, 2026-12-22, 12:49 to 14:58 UTC), rebuilt `dlp` from a fresh clone of
-commit 3138b74 (RTL 400da6e; the flow and constraints have not changed since 5542730) to GDS,
-with the ECO stage and the post-route hold stage in the chain, and its `signoff run signoff/dlp.toml --record` gave
-`SIGNOFF PASS` with 29 checks passed and `frozen`, `antenna`, `rebuilt`, `levels` and `record`
-not applicable; `signoff/pending` is empty. The project's own checks, run by the same make call,
-pass on the same database. `runs/signoff.csv` is the file that this run wrote. The database is
-the thirteenth layout pass's, rebuilt in one piece (the thirteenth pass had been built in two
-parts); the run record compares the two. The outline is fixed at 226.422 by 181.980 um (die
-228.582 by 184.140 um). Timing is in `func` and `shift` at SS 0.63 V 100 C (setup) and at SS,
-TT and FF (hold), on sign-off's own extraction. The run records of the closure work are
-`runs/eco_route.rst` and `runs/clocks_and_slew.rst`, and the runs table is `runs/index.rst`.
+The design is signed off at release 1.1. Its run (`runs/release_1_1.rst`, 2026-12-22 and 23,
+23:55 to 01:57 UTC) rebuilt `dlp` to GDS from a fresh clone of commit 0f469f0,
+and its `signoff run signoff/dlp.toml --record` gave `SIGNOFF PASS` with 29 checks
+passed and `frozen`, `antenna`, `rebuilt`, `levels` and `record` not applicable;
+`signoff/pending` is empty. The project's own checks, run by the same make call, pass on the same
+database. `runs/signoff.csv` is the file that this run wrote. The outline is fixed at 226.422 by
+181.980 um (die 228.582 by 184.140 um). Timing is in `func` and `shift` at SS 0.63 V 100 C
+(setup) and at SS, TT and FF (hold), on sign-off's own extraction. The release 1.0 column is the
+release run of commit 3138b74 (`runs/release_run.rst`). The runs table is `runs/index.rst`.
 
-| Target | Specification | Result | Run |
-| --- | --- | --- | --- |
-| Throughput | at most 16 cycles per RE | 16.000; the bench also checks that the REs of a symbol leave exactly 16 cycles apart | bench `full`, release run |
-| First result after join-buffer read | at most 15 cycles | 14 by design, RTL assertion holds in all bench runs | bench |
-| Core clock, setup | 813.8 ps, WNS >= 0 | +0.4 ps at SS (`parser.section_rows.found_reg` into a clock gate enable); +5.5 ns in `shift` | release run, sign-off |
-| Hold, `func` and `shift`, SS, TT and FF | >= 0 | +21.9 ps at SS, +14.5 ps at TT, +5.0 ps at FF | release run, sign-off |
-| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | all 342 within; worst 31.6 ps at FF (`parser.port_data[3]`) | release run, sign-off |
-| Clock pin slew | at most 60 ps at TT (ASAP7) | 52.6 ps worst of 13,799 pins | release run, sign-off |
-| Slew and capacitance | Liberty limits (320 ps) | no pin over in any corner or mode; worst 257 ps at SS | release run, sign-off |
-| Detailed routing | no violation | 0 violations, no open and no short; `drc` has no rule beyond a stock block's, `lvs` is clean | release run, sign-off `routing`, `drc`, `lvs` |
-| Cells | about 50,000 (ceiling 100,000) | 60,222 at synthesis; 56,360 after routing without buffers and ties, 67,336 placed standard cells | release run, sign-off `size` |
-| Utilization | 53% | 52.83% of the fixed core from the synthesized area | release run, own floorplan check |
-| Outline aspect ratio | at most 1.3 | 1.244, core 226.422 by 181.980 um | release run, own floorplan check |
-| SLVT share | at most 28% of cells | 12.96% of the routed design's cells | release run, own SLVT check |
-| Flops behind clock gates | at least 85% | 99.22% of flops in the synthesized and the routed design | release run, own gating check |
-| Mutants caught | 85% overall, 70% in control | 30 of 30, 19 of 20 | release run, sign-off `mutants` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.4% of branches | release run, sign-off `coverage` |
-| Static IR drop | 2% per rail | 0.79% on VDD and 0.70% on VSS at the bench's full load (67.47 mW at TT) | release run, sign-off `ir` |
-| Idle and partial-load power | 15% and 50% of full load | 9.77% and 49.13% on the routed, extracted netlist | release run, own power check, `runs/power_ratios.rst` |
-| Scan flush through every chain | all 16 chains | passes on the routed netlist: 16 chains, 13,792 scan flops | release run, own scan flush check |
-| Control outputs known after reset | none unknown | passes on the synthesized netlist | release run, own four-state check |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (29 passed, 5 not applicable) | release run |
 
-## Release 1.0
-
-Release 1.0 is the database of the release run: commit 3138b74, RTL 400da6e, built by one
-unattended `make signoff` from a clean checkout (`runs/release_run.rst`). `signoff run
-signoff/dlp.toml --release`, run on that build folder after the make call had ended, gives
-`SIGNOFF PASS dlp: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with its
-`record` check comparing `runs/signoff.csv` (16 of 16 items). The README's figures agree with
-that run and with the release run's own sign-off, which wrote `runs/signoff.csv`. The commits
-after 3138b74 change only the README, the integration notes, the design review and the run
-records under `runs/`; none of them is an input of the flow, and `runs/signoff.csv` is
-unchanged.
+| Target | Specification | Release 1.0 (3138b74) | Release 1.1 (0f469f0) | Run |
+| --- | --- | --- | --- | --- |
+| Throughput | at most 16 cycles per RE | 16.000 | 16.000; the bench also checks that the REs of a symbol leave exactly 16 cycles apart | bench `full` |
+| First result after join-buffer read | at most 15 cycles | 14 by design | 14 by design, RTL assertion holds in all bench runs | bench |
+| Core clock, setup | 813.8 ps, WNS >= 0 | +0.4 ps at SS | +17.8 ps at SS (`array.g_lane[1].u_mac` symbol into `imag_sum[11]`); +5.5 ns in `shift` | sign-off |
+| Hold, `func` and `shift`, SS, TT and FF | >= 0 | +21.9, +14.5 and +5.0 ps | +14.9 ps at SS, +11.5 ps at TT, +4.9 ps at FF (`scan_in[7]` into a scan input) | sign-off |
+| Registers on port paths | within 5% of the period (40.7 ps) of the mean arrival | all 342 within; worst 31.6 ps | all 342 within; worst 39.1 ps at SS (`departed`) | sign-off |
+| Clock pin slew | at most 60 ps at TT (ASAP7) | 52.6 ps | 47.0 ps worst of 13,799 pins | sign-off |
+| Slew and capacitance | Liberty limits (320 ps) | no pin over; worst 257 ps at SS | no pin over in any corner or mode; worst 251 ps at SS | sign-off |
+| Detailed routing | no violation | 0 violations | 0 violations, no open and no short; `drc` has no rule beyond a stock block's, `lvs` is clean | sign-off `routing`, `drc`, `lvs` |
+| Cells | about 50,000 (ceiling 100,000) | 60,222 at synthesis; 56,360 after routing without buffers and ties | 60,303 at synthesis; 56,496 after routing without buffers and ties | sign-off `size` |
+| Utilization | 53% | 52.83% | 52.86% of the fixed core from the synthesized area | own floorplan check |
+| Outline aspect ratio | at most 1.3 | 1.244 | 1.244, core 226.422 by 181.980 um | own floorplan check |
+| SLVT share | at most 28% of cells | 12.96% | 14.94% of the routed design's cells | own SLVT check |
+| Flops behind clock gates | at least 85% | 99.22% | 99.22% of flops in the synthesized and the routed design | own gating check |
+| Mutants caught | 85% overall, 70% in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% | 99.6%, 99.4% | 99.6% of lines, 99.4% of branches | sign-off `coverage` |
+| Static IR drop | 2% per rail | 0.79% and 0.70% (67.47 mW) | 0.79% on VDD and 0.65% on VSS at the bench's full load (66.28 mW at TT) | sign-off `ir` |
+| Idle and partial-load power | 15% and 50% of full load | 9.77% and 49.13% | 8.31% and 44.06% on the routed, extracted netlist | own power check |
+| Release 1.1: partial-load ratio | at most 45% | 49.13% | 44.06% | own power check, `runs/power_recovery.rst` |
+| Release 1.1: idle ratio | at most 9.77% | 9.77% | 8.31% | own power check |
+| Release 1.1: full-load standard-cell power | at most 19.03 mW | 19.03 mW | 17.85 mW | own power check |
+| Scan flush through every chain | all 16 chains | passes | passes on the routed netlist: 16 chains, 13,792 scan flops | own scan flush check |
+| Control outputs known after reset | none unknown | passes | passes on the synthesized netlist | own four-state check |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed, 5 not applicable) | release run |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, reference model and generated cases; the full-size RTL, frozen at 91269bc
-  and changed since only for design review DR21 (400da6e); the self-checking bench with twelve
-  runs, all passing bit for bit on the RTL, and from four starts each on the synthesized and the
-  final netlist (sign-off's `gatesim`).
-- Mutants (30 of 30, and 19 of 20 in control logic) and coverage (99.6% of lines, 99.4% of
-  branches) above their bars, and in CI.
+  and changed since for design review DR21 (400da6e) and for release 1.1's write gate
+  (5c06172); the self-checking bench with twelve runs, locked since release 1.0, all passing bit
+  for bit on the RTL, and from four starts each on the synthesized and the final netlist
+  (sign-off's `gatesim`).
+- Mutants (29 of 30 overall, 19 of 20 in control logic) and coverage (99.6% of lines,
+  99.4% of branches) above their bars, and in CI.
 - Constraints of both modes; synthesis, floorplan, power grid, placement, scan stitching, the
-  clock tree and global route without overflow; detailed routing, 1,348 violations after the main
-  router's second pass; the ECO stage, whose route ends at zero violations, and the post-route
-  hold stage, both in the chain.
-- Sign-off on the release run, one unattended `make signoff` from a clean checkout: `SIGNOFF
+  clock tree with the scan chains ordered again after it, global route without overflow,
+  detailed routing, the ECO stage, whose route ends at zero violations, and the post-route hold
+  stage, all in the chain.
+- Sign-off on the release 1.1 run, one unattended `make signoff` from a clean checkout: `SIGNOFF
   PASS`, every check passed or not applicable, with no pending row. `antenna` has nothing to
   judge, since the kit has no antenna rules. The planted faults of `faults` (own checks seen to
-  fail on a bad input) passed there, on the release run's own build folder.
+  fail on a bad input) passed there, on that run's own build folder.
 - The project's own checks on the same database, run by `make signoff`: floorplan and pins, SLVT
   share, gating share, four-state reset, scan flush and power ratios.
+- Release 1.1's power targets: partial-load ratio 44.06% (target at most 45%, 1.0 49.13%),
+  idle 8.31% (at most 9.77%), full-load standard-cell power 17.85 mW (at most 19.03 mW).
+- The tree stage cuts wide leaves that carry a dummy load of the tree builder (27 driver copies
+  on the release 1.1 tree, 5 on 1.0's).
 - The hand-off views (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each
-  mode), built by the release run, and their read-back (`make check-views`). The figures of
-  `doc/integration.rst` come from the release run.
+  mode), built by the release 1.1 run, and their read-back (`make check-views`). The figures of
+  `doc/integration.rst` come from that run.
 
 Open:
 
-- Setup at SS has 0.4 ps of margin (`parser.section_rows.found_reg` into a clock gate enable).
-- The tree stage still skips wide leaves that carry a dummy load of the tree builder. On the
-  twelfth and thirteenth passes one such free-clock leaf spanned 200 um, from nine deframer port
-  registers to `departed`, `m_axis_tvalid` and `spare_valid`, and the ECO stage cuts it after
-  routing. The change to the tree stage (dummy loads left on the driver) was kept out of the
-  thirteenth pass so that it repeated the twelfth to the detailed route.
-- The ECO stage's hold repair runs before its route, which took up to 4.8 ps of hold at FF on
-  18 deframer inputs on the thirteenth pass and again on the release run; the post-route hold
-  stage repairs that at the cost of a second router run (12 minutes for the whole stage on the
-  release run, 31 minutes on the thirteenth pass's slower machine).
+- The port registers keep 1.6 ps of their 40.7 ps budget at SS (`departed`, 39.1 ps off the mean,
+  1.0 had 9.1 ps left), and hold at FF has 4.9 ps of margin where 1.0 had 5.0 ps. Release 1.1
+  was meant to keep every margin at least at 1.0's; these two are below it
+  (`runs/release_1_1.rst`). Setup (+17.8 ps against +0.4 ps) and clock pin slew (47.0 ps against
+  52.6 ps) have more.
+- The four join macros get less of their 100 ps clock lead. With the write gate the join gate's
+  subtree holds about 1,100 registers and is too shallow to reach their target below the gate,
+  and they land 37 to 41 ps late on the tree stage's estimate, so the tree stage put 1,667 hold
+  cells in front of SRAM inputs against 664 on release 1.0's tree. Two ways of hanging them on
+  the gate's own output were worse (`runs/power_recovery.rst`).
+- The array's gated clock buffers fall only to 41% of full load in the `partial` run against 33%
+  for its registers. Leaf gates that follow the active layers were not attempted.
+- The join gate's branch, now the reader, the writer's control and the join macros, stays at
+  94% of full load in the `partial` run, because the read-out keeps it open.
+- A tree buffer on a free-clock leaf (the max-length buffers of the tree builder) still stops the
+  tree stage's and the ECO stage's leaf cuts. On release 1.1 the leaf of `departed` spanned
+  184 um after the tree; the ECO stage now hangs `departed` and `m_axis_tvalid` on the clock net
+  of `spare_valid` and gives those three a buffer at their middle (`runs/release_1_1.rst`).
+- The ECO stage's setup repair can stop on `GRT-0703` (no routing segment at a pin); the later
+  repairs carry on, and cells left unconnected by a stopped repair are removed.
+- The ECO stage's hold repair runs before its route, so the post-route hold stage repairs what
+  the route takes, at the cost of a second router run.
 - The SPEF view is one extraction for all corners. The kit gives the flow one set of wire
-  resistance and capacitance, and sign-off's extraction reads the same wire capacitance
-  (70.35 pF) at SS, TT and FF, so the corners differ only in the cells.
-- One mutant survivor of the control draw (`busy` stuck at 0 in lane 3's flush choice, in the
-  join writer, `rtl/dlp_join_lane.sv` line 78). It lets the lane flush a word in the cycle that
-  stores into it, which can happen only when a half's PRB count drops below a layer's position
-  while a section is stored. That needs the C-plane message of slot n + 2 while slot n still
-  fills the join buffer, which the interface specification lists as not supported and the
-  reference model refuses. A probe bench with that traffic, outside the repository, gave the
-  same output data with the mutant, and the symbol's first beat one cycle later. A counter of
-  the condition in a copy of the bench read zero in all twelve runs. No case was added, since
-  the specification gives no timing for that traffic. The bars pass with it (19 of 20).
-- The partial-load ratio keeps only 0.165 mW of standard-cell power under its limit (49.13%).
-  More than half of that power is clock network, and the join writer's branch stays at 88%
-  because its root gate is shared with the reader (`runs/power_ratios.rst`).
+  resistance and capacitance, and sign-off's extraction reads the same wire capacitance at SS,
+  TT and FF, so the corners differ only in the cells.
+- Two mutant survivors. Survivor 22 of the overall draw inverts the clock into the write gate
+  (`rtl/dlp_clock_gate.sv` line 9, `write_gate`). The writer's storage then takes its data on
+  the falling edge, half a cycle early, which a zero-delay simulation cannot tell from the rising
+  edge unless a store and the macro write of the previous word fall in one cycle. Static timing
+  of such a netlist would time half-cycle paths into the storage; no such run was made. No test was added for it in this release. Survivor
+  101 of the control draw is `busy` stuck at 0 in lane 3's flush choice
+  (`rtl/dlp_join_lane.sv` line 80). It lets the lane flush a word in the cycle that stores into
+  it, which can happen only when a half's PRB count drops below a layer's position while a
+  section is stored. That needs the C-plane message of slot n + 2 while slot n still fills the
+  join buffer, which the interface specification lists as not supported and the reference model
+  refuses. A probe bench with that traffic, outside the repository, gave the same output data
+  with the mutant, and the symbol's first beat one cycle later. No case was added, since the
+  specification gives no timing for that traffic. The bars pass with both.
 
 ## Running it
 
@@ -137,7 +160,7 @@ global placement, holds the placed design to the floorplan and scan targets and 
 and the two mode checks beside detailed placement. A clean clone at the commit that made them
 run side by side took 929 s (15.5 minutes), at low priority beside a layout run that used
 eight threads; the same steps run one after another had taken 1,306 s. On the machine of the
-release run it took 445 s, beside that run's first seven minutes. Other targets:
+release 1.0 run it took 445 s, beside that run's first seven minutes. Other targets:
 
 | Command | Does |
 | --- | --- |
@@ -155,9 +178,9 @@ release run it took 445 s, beside that run's first seven minutes. Other targets:
 `build/signoff/`, and `build/dlp` must point at it, because sign-off's planted-fault commands
 read `build/dlp`. `build/` is a scratch folder, and every result in it is rebuilt from committed
 files. The flow runs every OpenROAD stage on a fixed number of threads, so that runs repeat:
-eight, and fourteen for detailed routing and the two ECO stages. The release run's `make signoff`
-took 2 h 08 min on a machine with 15 cores and 47 GB: 50 minutes to the end of detailed routing,
-of which the router took 34 minutes (about 30 GB), then 18 minutes for the ECO stage, 12 for the
-hold stage, 6 for fill, extraction, GDS and the views, 23 for sign-off and 20 for the project's
-own checks. Earlier attempts of the same run on a slower machine with the same cores and memory
-took two and a half to three times as long per stage (`runs/release_run.rst`).
+eight, and fourteen for detailed routing and the two ECO stages. The release 1.1 run's
+`make signoff` took 2 h 02 min on a machine with 15 cores and 47 GB: 49 minutes to the end of
+detailed routing, of which the router took 34 minutes (about 31 GB), then 18 minutes for the ECO
+stage, 12 for the hold stage, 5 for fill, extraction, GDS and the views, 22 for sign-off and
+16 minutes for the project's own checks (`runs/release_1_1.rst`). Release 1.0's took 2 h 08 min
+(`runs/release_run.rst`).
