@@ -42,6 +42,7 @@ signoff: final views
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) check-gating || status=1; \
+	$(MAKE) check-spares || status=1; \
 	$(MAKE) check-four-state || status=1; \
 	$(MAKE) check-scan-flush || status=1; \
 	$(MAKE) check-power || status=1; \

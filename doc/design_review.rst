@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work before design work started, 
 cases through it. A second reading of the plan followed and added DR14 to DR19, and a reading of the clocking change
 at RTL freeze added DR20 to DR22. DR23 came from the sign-off crossing check, and DR24 from the
 clock tree stage's report of the port registers' arrival. A reading of the release 1.1 clocking change
-(the write gate, the tree's delay links and the scan order after the tree) added DR25 to DR29. Every finding below
+(the write gate, the tree's delay links and the scan order after the tree) added DR25 to DR29, and a
+reading of the release 1.2 clocking change (the port branch built by the tree stage, the SRAM gate
+copies and clock pin slew mended before routing) added DR30 to DR35. Every finding below
 changed the plan except DR12. The last column names the bench run (``+test=NAME``) or the flow run that
 covers the finding.
 
@@ -211,3 +213,54 @@ covers the finding.
      - minor
      - Figure corrected. The conclusion that the input is lightly loaded holds.
      - none needed
+   * - DR30
+     - The IFFT stream's data gate and the gate of ``tuser`` and ``tlast`` could sit below the
+       output unit's root gate. Copies on a free-clock trunk would then drop the root enable, and
+       about 270 registers would be clocked while the output unit is closed.
+     - serious
+     - No change of function: both gates hang on the clock port's net, below no other gate. The
+       tree stage now stops when a port register is clocked through anything but the port or one
+       gate on the port's net, and the plan says so.
+     - ``5_cts`` stage check; sign-off ``equiv`` and ``gatesim`` on the release 1.2 run
+   * - DR31
+     - Hold repair in the ECO stage legalizes its buffers beside clock buffers. A moved or resized
+       clock buffer would change a clock net after routing.
+     - moderate
+     - The ECO stage locks every cell that it did not add or resize before legalizing, the port
+       branch is fixed, and the stage stops if any clock net's pins, driver cell or driver place
+       changed.
+     - ECO stage line ``clock nets, none changed`` on the release 1.2 run
+   * - DR32
+     - The branch is set on placement estimates and cannot be mended after routing. A light leaf
+       on its smallest buffer, a coarse tap and a tap wire that routes faster than estimated add
+       up to some 52 ps, over the 40.7 ps budget.
+     - moderate
+     - Leaf sizes are chosen by measured delay, not by rule, and the tap by the branch's mean, so
+       that every port register stands within about 11 ps of the mean at SS and FF on the tree
+       stage's estimate. The registers are reported on the detailed route's own extraction
+       before the ECO stage, and release 1.2's target counts there too.
+     - ``5_cts`` and ``6_2_eco_before`` port arrival reports; sign-off ``clocks`` at SS, TT and FF
+   * - DR33
+     - ``m_axis_tready`` reaches the enable of the IFFT stream's gates without a register. With a
+       gate copy in every segment, the enable net spans 170 um of the edge, and the far copies'
+       enable setup at SS can fail.
+     - moderate
+     - Timing repair buffers the enable net at the tree stage and after routing, and sign-off
+       times every copy's enable. The registered alternative changes the stream's ready timing
+       and was not taken.
+     - setup at SS into ``port_clock_gate_*/ENA`` in ``func``, tree stage and sign-off
+   * - DR34
+     - Clock pin slew was mended after the SRAM leads and the port tap were chosen, and an upsized
+       tap net or delay link moved them again. Leaf sizes chosen for delay could also be over the
+       slew limit.
+     - minor
+     - Slew is mended before the port tap and the SRAM leads are chosen, and once more after them;
+       a leaf size whose clock pins would stand over 52 ps at SS is not offered.
+     - ``5_cts`` slew passes, SRAM clock report and port arrival report
+   * - DR35
+     - The plan's constraints counted port budgets from the mean arrival at the port registers,
+       where the SDC and the branch's tap use the mean of all registers.
+     - minor
+     - Wording corrected: budgets count from the clock pin of the register nearest the mean
+       arrival at all registers of the clock.
+     - sign-off ``clocks``

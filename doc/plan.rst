@@ -336,20 +336,43 @@ re-order, fails when a chain lost a flop or an end, and writes the chain report 
 simulation of the final netlist compares with.
 
 In the clock tree, SRAM clock pins get their own branch, 100 ps ahead of their unit's registers at SS,
-so that the macros' 50 ps of input hold is met by the tree, and the port registers of both streams sit on one balanced branch along the south edge. All
-stream port registers, the output queue's spare entry and every flop that samples ``m_axis_tready`` run
-on the free clock. The deframer's port
-registers have no leaf gate, and the IFFT stream's registers and the spare entry keep theirs, because
-``m_axis_tready`` would otherwise reach all 264 register enables late in the cycle. Placement puts
-every port register over its pin, so that the tree's leaf nets there arrive within about 25 ps of each
-other. The tree stage hangs each port branch on the net of its delay chain that brings it nearest
-the mean arrival. After routing, the ECO stage does so again on extracted wires, then moves leaf
-buffers whose loads are all port registers, cuts a port leaf wider than 100 um, and moves single
-registers, so that every port register ends within about 36 ps of the mean on its own estimate,
-against sign-off's 40.69 ps. A register joins a neighbour's leaf only past 36 ps, at most four to
-a leaf, to keep that leaf's clock pin slew. The ECO stage's hold repair runs before its route, and
-a last stage repairs the few ps of hold that the routed wires take away, routing only the nets of
-its buffers.
+so that the macros' 50 ps of input hold is met by the tree. Each macro takes a BUFx4 beside its clock
+pin, hung on the net below its unit's root gate that brings it nearest that target. Where the
+gated subtree is too shallow for the lead, because the wire from the root gate to far macros is long,
+the unit's macros take a copy of its root gate, with the same enable and test pins, at the middle of
+their buffers, and the copy hangs on the free clock's net that brings them to the target. The copy
+sees the clock later than the root gate does, so its enable has more time. On release 1.1's tree
+this concerned the join macros, 37 to 41 ps late, and the output window's, 128 ps late.
+
+The stream port registers have a clock branch of their own, built by the tree stage. These are the
+342 registers that the stream ports reach or that reach them, the first and last flop of each core
+chain among them. All but three lie in the bottom rows of the core, the deframer's from the west
+corner and the IFFT stream's east of them. They leave the clock nets before the tree builder runs,
+with the two gates that clock only them (the IFFT stream's data gate and the gate of ``tuser`` and
+``tlast``), which hang on the clock port's net below no other gate; the tree stage stops if a port
+register has any other clock source. Once the rest of the tree stands, the branch is built from their placed positions:
+
+- a root BUFx12 at the middle of the edge, 5 um above the register rows;
+- a trunk of four levels, with 2^k buffers at the middles of 2^k equal parts of the edge (BUFx12,
+  BUFx12, BUFx8, BUFx8), so that every path from the root has the same cells and wire lengths;
+- sixteen segments of equal width, about 14 um, each fed by a last-level buffer, and in each
+  segment one leaf cell for each clock source of its registers: a buffer for the free clock, and
+  for a gate a copy of it with the same enable and test pins;
+- for each of the three registers that lie far from the edge (``port_rst``, ``port_last`` and
+  ``s_axis_tready``), a leaf buffer beside it on the trunk net that brings it nearest the branch's
+  mean arrival.
+
+A leaf's delay follows its cell and its load, and registers of one leaf arrive within 1 ps. Each
+leaf therefore takes the size, from BUFx2 to BUFx6f or ICGx1 to ICGx4, that brings it nearest one
+common delay from the root. The root is then hung on the free clock's net that brings the branch's
+mean arrival nearest the mean of all registers at SS and FF, with the wire to a far net as a cost.
+The branch's cells are fixed in place. The gate copies sit at the leaves, so the trunk runs on the
+free clock, which costs its few buffers in every workload.
+
+Clock pin slew is mended in the tree stage too, on the placement estimate: a driver of clock pins
+over 52 ps at SS takes the next larger buffer up to BUFx16f, and past that a copy of it at the
+middle of the pins that are over. After routing, no clock net changes. The ECO stage repairs slew,
+setup and hold on signal nets only, and stops if any clock net has changed.
 
 Floorplan
 ---------
@@ -404,11 +427,58 @@ straps at 10.8 um and M8 and M9 straps, and the block's supply pins are on M9. T
 the stacks from the rails to M5 are snapped to the routing tracks. Static drop is held to 2% per
 rail with 3 mW per SRAM macro.
 
+Spare cells and decap
+---------------------
+
+The base layers are fixed with release 1.2, so later logic changes are made in metal only, from
+spare cells. The mix follows the changes that this block may need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Gates it takes
+   * - A field or condition in the register ring
+     - a flop for the bit, AOI22 or OAI22 with an inverter to load or hold it, XNOR2 with NAND2 or
+       AND2 to decode the field
+   * - A state bit or a compare in the parser
+     - a flop, one XNOR2 per compared bit, AND2, NAND2 or NOR2 to combine, AOI22 or OAI22 for the
+       next state
+   * - A qualifier on an egress output
+     - AND2, or NAND2 and an inverter, on the valid or the enable, a buffer for drive, and a flop if
+       the qualifier is registered
+   * - An enable inverted or gated
+     - an inverter, AND2 or OR2, or NAND2 or NOR2 with the new condition
+
+A cluster holds one SDFHx1, one each of NAND2x1, NOR2x1, AND2x2, OR2x2, XNOR2x2, AOI22x1, OAI22x1
+and BUFx2, two INVx1 and a TIELOx1. The clusters stand on a grid of about 28 by 26 um over the
+standard-cell area, with points that fall on a macro moved to the nearest rows. Three clusters of
+twice that mix, with an XOR2x2 and a second tie cell, sit at the middle of the parser, the ring and
+the egress. The flop is LVT like every functional flop, and the gates are RVT like most of the logic;
+neither can change once the base is fixed. The spares are placed by their own stage after
+placement and scan stitching and before the tree, legalized and fixed. Their inputs are tied low
+through the cluster's tie cell, their outputs are open, and every spare is named ``spare_*``. Spare
+gates, tie cells and tie nets are ``dont_touch``; the flops are not, because the tree builder stops
+on a ``dont_touch`` flop, and their clock is tied low, so they are not sinks of the tree. A metal-only
+change must clear ``dont_touch`` on the spares and tie nets that it uses.
+
+The spare flops stand off the scan chains, with SE and SI tied low. The scan checks count them
+apart, and the gating share counts them among the flops outside every clock gate. A spare flop
+that a later change puts into use joins a chain in the same change.
+
+Decap goes in after the route stage's repair and before global routing: every free site within
+1 um and one row of a clock driver or a multiply-accumulate register or its input drivers first,
+keeping two free sites beside each cell and eight on each side of a clock driver, then half of
+every other gap from its left end, keeping at least ten free sites. The later stages' buffers
+still find room beside every cell, and the fill after routing takes what is left. The kit's
+Liberty has no decap cell, so no power, leakage or capacitance figure counts them.
+
 Constraints
 -----------
 
 The SDC is written by mode (``func``, ``shift``) and by clock and interface, in ps and fF. Port budgets
-count from the mean clock arrival at the port registers.
+count from the clock pin of the register nearest the mean clock arrival at all registers of the clock.
 
 .. list-table::
    :header-rows: 1

@@ -4,10 +4,17 @@ DLP_STAGE = $(DLP_COMMON) $(DLP_FLOW)/stage.tcl
 $(DLP_STAMPS)/scan.sha1: FORCE $(DLP_BUILD)/4_place.odb $(DLP_COMMON) $(DLP_FLOW)/scan.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
-$(DLP_STAMPS)/cts.sha1: FORCE $(DLP_BUILD)/4_2_scan.odb $(DLP_STAGE) $(DLP_FLOW)/cts.tcl $(DLP_SDC)
+$(DLP_STAMPS)/spares.sha1: FORCE $(DLP_BUILD)/4_2_scan.odb $(DLP_COMMON) $(DLP_FLOW)/spares.tcl
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
-$(DLP_STAMPS)/route.sha1: FORCE $(DLP_BUILD)/5_cts.odb $(DLP_STAGE) $(DLP_FLOW)/route.tcl $(DLP_SDC)
+$(DLP_STAMPS)/cts.sha1: FORCE $(DLP_BUILD)/4_3_spares.odb $(DLP_STAGE) $(DLP_FLOW)/cts.tcl $(DLP_SDC)
+	$(call dlp_stamp,$(DLP_OPENROAD))
+
+$(DLP_STAMPS)/cts_repair.sha1: FORCE $(DLP_BUILD)/5_1_tree.odb $(DLP_STAGE) $(DLP_FLOW)/cts_repair.tcl $(DLP_SDC)
+	$(call dlp_stamp,$(DLP_OPENROAD))
+
+$(DLP_STAMPS)/route.sha1: FORCE $(DLP_BUILD)/5_cts.odb $(DLP_STAGE) $(DLP_FLOW)/route.tcl $(DLP_FLOW)/decap.tcl \
+    $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 $(DLP_STAMPS)/detail_route.sha1: FORCE $(DLP_BUILD)/6_0_global_route.odb $(DLP_STAGE) $(DLP_FLOW)/detail_route.tcl $(DLP_SDC)
@@ -22,9 +29,10 @@ $(DLP_STAMPS)/eco_hold.sha1: FORCE $(DLP_BUILD)/6_2_eco.odb $(DLP_STAGE) $(DLP_F
 $(DLP_STAMPS)/final.sha1: FORCE $(DLP_BUILD)/6_3_eco_hold.odb $(DLP_STAGE) $(DLP_FLOW)/finish.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
-# SCAN, CLOCK TREE AND ROUTING
-.PHONY: scan cts global_route route eco final
+# SCAN, SPARE CELLS, CLOCK TREE AND ROUTING
+.PHONY: scan spares cts global_route route eco final
 scan: $(DLP_BUILD)/4_2_scan.odb
+spares: $(DLP_BUILD)/4_3_spares.odb
 cts: $(DLP_BUILD)/5_cts.odb
 global_route: $(DLP_BUILD)/6_0_global_route.odb
 route: $(DLP_BUILD)/6_1_route.odb
@@ -34,8 +42,14 @@ final: $(DLP_BUILD)/6_final.gds
 $(DLP_BUILD)/4_2_scan.odb: $(DLP_STAMPS)/scan.sha1
 	$(call dlp_openroad,scan.tcl,4_2_scan)
 
-$(DLP_BUILD)/5_cts.odb: $(DLP_STAMPS)/cts.sha1
-	$(call dlp_openroad,cts.tcl,5_cts)
+$(DLP_BUILD)/4_3_spares.odb: $(DLP_STAMPS)/spares.sha1
+	$(call dlp_openroad,spares.tcl,4_3_spares)
+
+$(DLP_BUILD)/5_1_tree.odb: $(DLP_STAMPS)/cts.sha1
+	$(call dlp_openroad,cts.tcl,5_1_tree)
+
+$(DLP_BUILD)/5_cts.odb: $(DLP_STAMPS)/cts_repair.sha1
+	$(call dlp_openroad,cts_repair.tcl,5_cts)
 
 $(DLP_BUILD)/6_0_global_route.odb: $(DLP_STAMPS)/route.sha1
 	$(call dlp_openroad,route.tcl,6_0_global_route)
@@ -90,7 +104,7 @@ dlp_views_openroad = mkdir -p $(DLP_LOGS) $(DLP_VIEWS) && cd $(DLP_ROOT) && \
 
 .PHONY: views
 views: $(foreach corner,$(DLP_CORNERS),$(DLP_VIEWS)/dlp_$(corner).lib) $(DLP_VIEWS)/dlp_shift.sdc \
-  $(DLP_VIEWS)/dlp.spef $(DLP_VIEWS)/dlp.gds
+  $(DLP_VIEWS)/dlp.spef $(DLP_VIEWS)/dlp.gds $(DLP_VIEWS)/dlp_spares.txt
 
 $(DLP_VIEWS)/dlp_func.sdc $(DLP_VIEWS)/dlp.lef $(DLP_VIEWS)/dlp.v &: $(DLP_BUILD)/6_final.odb \
     $(DLP_BUILD)/6_final.spef $(DLP_FLOW)/views.tcl $(DLP_FLOW)/dlp_func.sdc
@@ -107,6 +121,12 @@ $(DLP_VIEWS)/dlp_%.lib: $(DLP_VIEWS)/dlp_func.sdc $(DLP_BUILD)/6_final.odb $(DLP
 $(DLP_VIEWS)/dlp.spef: $(DLP_BUILD)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
+
+# The spare cells by cluster, with their places, for metal-only changes
+$(DLP_VIEWS)/dlp_spares.txt: $(DLP_BUILD)/6_final.odb $(DLP_ROOT)/scripts/spare_list.tcl
+	mkdir -p $(@D)
+	cd $(DLP_ROOT) && env DLP_DB=$(DLP_BUILD)/6_final.odb DLP_SPARE_LIST=$@ \
+	  openroad -no_init -exit scripts/spare_list.tcl
 
 $(DLP_VIEWS)/dlp.gds: $(DLP_BUILD)/6_final.gds
 	mkdir -p $(@D)

@@ -1,6 +1,6 @@
 source $::env(DLP_ROOT)/flow/session.tcl
 source $::env(DLP_ROOT)/flow/stage.tcl
-read_stage 4_2_scan
+read_stage 4_3_spares
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,6 +76,44 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# PORT REGISTERS
+# The stream port registers get a branch of their own along the south edge, built below
+# once the rest of the tree stands, so they leave the clock nets here. Each is clocked by
+# the clock port or by a gate on the port's net. A gate that serves only port registers
+# leaves with them and becomes one of that branch's leaf gates.
+set port_regs [port_path_registers]
+set port_sources [dict create]
+foreach name $port_regs {
+  set pin [[$block findInst $name] findITerm CLK]
+  set driver [driver_pin [$pin getNet]]
+  if {$driver eq "NULL"} {
+    dict set port_sources $name free
+  } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]
+      && [driver_pin [[[$driver getInst] findITerm CLK] getNet]] eq "NULL"} {
+    dict set port_sources $name [[$driver getInst] getName]
+  } else {
+    error "cts: port register $name is clocked through [[$driver getInst] getName]"
+  }
+  $pin disconnect
+}
+set port_gates [dict create]
+foreach source [lsort -unique [dict values $port_sources]] {
+  if {$source eq "free"} {
+    continue
+  }
+  set gate [$block findInst $source]
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads} {
+    error "cts: gate $source serves port registers and [expr {$loads}] other loads"
+  }
+  [$gate findITerm CLK] disconnect
+  dict set port_gates $source $gate
+}
+puts "cts: [llength $port_regs] port registers and [dict size $port_gates] gates off the tree"
 
 # CLOCK GATES
 # Synthesis and the RTL's root gates give RVT clock gates, which slow down far more from the
@@ -203,6 +241,153 @@ foreach net [$block getNets] {
 global_connect
 detailed_placement
 puts "cts: $split_leaves driver copies for wide leaves"
+
+# PORT BRANCH
+# The port registers lie in the bottom rows of the core, deframer registers from the west
+# corner and output registers east of them. A trunk of four levels runs along the edge from
+# its middle and ends in sixteen segments of equal width. Each segment's registers take one
+# leaf cell for each of their clock sources: a buffer for the free clock, and for a gate a
+# copy of it with the same enable and test pins. Every register thus sees the same trunk
+# and one leaf. A port register more than 10 um north of the edge rows, such as the reset
+# flop of the deframer port, gets a leaf buffer beside it, hung on the trunk net that
+# brings it nearest the rest.
+set edge_y [tcl::mathfunc::min {*}[lmap name $port_regs { lindex [[$block findInst $name] getLocation] 1 }]]
+set edge_regs {}
+set inner_regs {}
+foreach name $port_regs {
+  lassign [[$block findInst $name] getLocation] x y
+  if {[microns [expr {$y - $edge_y}]] > 10.0} {
+    lappend inner_regs $name
+  } else {
+    lappend edge_regs [list $name $x]
+  }
+}
+set edge_x0 [tcl::mathfunc::min {*}[lmap entry $edge_regs { lindex $entry 1 }]]
+set edge_x1 [tcl::mathfunc::max {*}[lmap entry $edge_regs { lindex $entry 1 }]]
+set trunk_levels 4
+set segments [expr {1 << $trunk_levels}]
+set segment_width [expr {double($edge_x1 - $edge_x0 + 1) / $segments}]
+set leaf_y [expr {$edge_y + round(2.5 * $dbu)}]
+set trunk_y [expr {$edge_y + round(5.0 * $dbu)}]
+set trunk_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+proc port_cell {master name x y input output} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] connect $input
+  [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] connect $output
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Trunk: level k has 2^k buffers at the middles of 2^k equal parts of the edge.
+set port_root_net [clock_net port_clock_root]
+set port_cells {}
+set level_nets [list [list $port_root_net]]
+for {set level 0} {$level < $trunk_levels} {incr level} {
+  set parts [expr {1 << $level}]
+  set nets {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set x [expr {$edge_x0 + ($part + 0.5) * ($edge_x1 - $edge_x0) / $parts}]
+    set input [lindex $level_nets end [expr {$part / 2}]]
+    set output [clock_net port_clock_trunk_${level}_$part]
+    lappend port_cells [port_cell [lindex $trunk_masters $level] port_clock_buffer_${level}_$part \
+      $x $trunk_y $input $output]
+    lappend nets $output
+  }
+  lappend level_nets $nets
+}
+set trunk_nets [concat {*}[lrange $level_nets 1 end]]
+set last_level [lindex $level_nets end]
+
+# Leaves: one cell per segment and clock source.
+set segment_regs [dict create]
+foreach entry $edge_regs {
+  lassign $entry name x
+  set segment [expr {min($segments - 1, int(($x - $edge_x0) / $segment_width))}]
+  dict lappend segment_regs [list $segment [dict get $port_sources $name]] $name
+}
+set reused [dict create]
+set port_leaves 0
+foreach key [lsort -index 0 -integer [dict keys $segment_regs]] {
+  lassign $key segment source
+  set x [expr {$edge_x0 + ($segment + 0.5) * $segment_width}]
+  set input [lindex $last_level [expr {$segment / 2}]]
+  if {$source ne "free" && ![dict exists $reused $source]} {
+    set output [[[dict get $port_gates $source] findITerm GCLK] getNet]
+  } else {
+    set output [clock_net port_clock_leaf_${segment}_$port_leaves]
+  }
+  if {$source eq "free"} {
+    lappend port_cells [port_cell BUFx4_ASAP7_75t_SL port_clock_leaf_${segment}_$port_leaves \
+      $x $leaf_y $input $output]
+  } else {
+    set gate [dict get $port_gates $source]
+    if {![dict exists $reused $source]} {
+      # The original gate serves its first segment.
+      dict set reused $source 1
+      $gate setLocation [expr {round($x)}] $leaf_y
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $input
+      lappend port_cells $gate
+    } else {
+      set copy [port_cell [[$gate getMaster] getName] port_clock_gate_${segment}_$port_leaves \
+        $x $leaf_y $input $output]
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      lappend port_cells $copy
+    }
+  }
+  foreach name [dict get $segment_regs $key] {
+    [[$block findInst $name] findITerm CLK] connect $output
+  }
+  incr port_leaves
+}
+
+# Inner registers, on the free clock only; first hung on their segment's last trunk level.
+set inner_leaves {}
+foreach name $inner_regs {
+  if {[dict get $port_sources $name] ne "free"} {
+    error "cts: inner port register $name is behind a gate"
+  }
+  lassign [[$block findInst $name] getLocation] x y
+  set segment [expr {max(0, min($segments - 1, int(($x - $edge_x0) / $segment_width)))}]
+  set output [clock_net port_clock_inner_$port_leaves]
+  set leaf [port_cell BUFx4_ASAP7_75t_SL port_clock_inner_$port_leaves $x $y \
+    [lindex $last_level [expr {$segment / 2}]] $output]
+  [[$block findInst $name] findITerm CLK] connect $output
+  lappend port_cells $leaf
+  lappend inner_leaves $leaf
+  incr port_leaves
+}
+
+# The root stands at the edge's middle and hangs first on the clock port's net; its place on
+# the tree is chosen once timing sees the tree.
+set port_root [port_cell BUFx12_ASAP7_75t_SL port_clock_root \
+  [expr {($edge_x0 + $edge_x1) / 2.0}] $trunk_y [$block findNet clk] $port_root_net]
+set port_cells [linsert $port_cells 0 $port_root]
+foreach gate [dict values $port_gates] {
+  if {![dict exists $reused [$gate getName]]} {
+    error "cts: gate [$gate getName] has no port segment"
+  }
+}
+global_connect
+detailed_placement
+foreach inst $port_cells {
+  $inst setPlacementStatus FIRM
+}
+puts [format "cts: port branch of %d cells, %d leaves over %.1f um of edge, %d inner registers" \
+  [llength $port_cells] $port_leaves [microns [expr {$edge_x1 - $edge_x0}]] [llength $inner_regs]]
 
 # SCAN ORDER
 # The scan stage ordered each chain by leaf gate before the tree existed. The builder then
@@ -391,23 +576,340 @@ $gates_clock connect [[$nearest findITerm CLK] getNet]
 $gates_flop setLocation {*}[$nearest getLocation]
 puts "cts: [$gates_flop getName] clocked beside [$nearest getName]"
 
-# PORT BRANCH
-# The stream ports are timed from the mean clock arrival at all registers, and sign-off holds
-# every register on a port path within the larger of 5% of the period and 30 ps of that mean,
-# at each corner. The tree builder leaves them later: after the sixth pass's tree the branches
-# that carry them stood 30 to 66 ps late at SS, below chains of delay buffers. Each such branch
-# is hung higher up its chain.
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 60 ps at TT, and SS reads about 1.12 times as much. On release
+# 1.1 the ECO stage found 92 clock pins over 58 ps at SS on the extracted route, on leaves of
+# the write gate's subtree and a few upper nets, and the tree stage's placement estimate named
+# nearly the same drivers. They are mended here, before routing, so that no clock net changes
+# after it. A driver of clock pins over 52 ps at SS takes the next larger buffer up to
+# BUFx16f. Past that the slew is the wire's: a copy of the driver, on the same input net, is
+# placed at the middle of the pins that are over, and takes them. The port branch keeps its
+# cells, since its leaves are sized for its arrivals and for this limit.
+set clock_slew_limit 52.0
+set clock_buffer_steps {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL}
+set port_branch_cells [dict create]
+foreach inst $port_cells {
+  dict set port_branch_cells [$inst getName] 1
+}
+proc mend_clock_slew {pass} {
+  set clock_edited [dict create]
+  estimate_parasitics -placement
+  for {set round 0} {$round < 6} {incr round} {
+    set over [dict create]
+    set worst {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::clock_slew_limit} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver]} {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+      if {[dict exists $clock_edited $name]} {
+        continue
+      }
+      dict lappend over $name [sta::sta_to_db_pin $pin]
+      lappend worst [list $slew [get_full_name $pin]]
+    }
+    set worst [lsort -real -decreasing -index 0 $worst]
+    puts [format "cts: slew pass %d round %d, %d clock pins over %.0f ps at SS on %d drivers%s" $pass $round \
+      [llength $worst] $::clock_slew_limit [dict size $over] \
+      [expr {[llength $worst] ? [format ", worst %.1f ps at %s" {*}[lindex $worst 0]] : ""}]]
+    if {![dict size $over]} {
+      break
+    }
+    set split 0
+    dict for {name pins} $over {
+      set inst [$::block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::port_branch_cells $name]} {
+        dict set clock_edited $name 1
+        continue
+      }
+      set step [lsearch -exact $::clock_buffer_steps $master]
+      if {$step >= 0 && $step < [llength $::clock_buffer_steps] - 1} {
+        set bigger [lindex $::clock_buffer_steps [expr {$step + 1}]]
+        puts "cts: clock driver $name from $master to $bigger"
+        $inst swapMaster [$::db findMaster $bigger]
+        continue
+      }
+      dict set clock_edited $name 1
+      if {![string match BUF* $master]} {
+        puts "cts: clock driver $name ($master) left"
+        continue
+      }
+      set x 0
+      set y 0
+      foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+      }
+      set copy [odb::dbInst_create $::block [$inst getMaster] clock_split_${pass}_${round}_$split]
+      $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+      $copy setPlacementStatus PLACED
+      set net [odb::dbNet_create $::block clock_split_net_${pass}_${round}_$split]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts "cts: clock driver $name ($master) copied as [$copy getName] for [llength $pins] pins"
+      dict set clock_edited [$copy getName] 1
+      incr split
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+mend_clock_slew 0
+
+# PORT BRANCH ON THE TREE
+# The port budgets count from the mean clock arrival at all registers, and sign-off holds
+# every register on a port path within 5% of the period of that mean at each corner. The
+# branch's root is hung on the free clock's tree net that brings the port registers' mean
+# arrival nearest the mean of all registers at both corners, with the wire to a far net as a
+# cost. The choice is measured and made again with the error taken into the next estimate.
+proc port_offsets {registers} {
+  source /opt/signoff/sdc.tcl
+  set offsets [dict create]
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set total 0.0
+    set low 1e9
+    set high -1e9
+    foreach register $registers {
+      set offset [expr {[dict get [pin_arrivals $register/CLK] $corner] - $mean}]
+      set total [expr {$total + $offset}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+    dict set offsets $corner [list [expr {$total / [llength $registers]}] $low $high]
+  }
+  return $offsets
+}
+
+# LEAF SIZES
+# A leaf's delay follows its cell and its load. On the first trial of the branch an ICGx1
+# with 21 registers stood 28 ps after a BUFx4 with as many, and leaves of one or two
+# registers 10 ps before that, while registers of one leaf stood within 1 ps. Each leaf
+# takes the size, from its kind's list, that brings it nearest one common delay at SS, the
+# delay that leaves the largest miss smallest.
+# A size whose clock pins would stand over the clock pin slew limit is left out. Delays count
+# from the branch's root, which is not yet on its place on the tree.
 estimate_parasitics -placement
-set port_regs [port_path_registers]
-port_arrival_report $port_regs
-balance_port_branches $block $port_regs
+set means [pin_arrivals port_clock_root/A]
+set leaf_sizes [dict create \
+  BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
+  ICG {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}]
+set leaf_options [dict create]
+foreach inst $port_cells {
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG" : "BUF"}]
+  set output [$inst findITerm [expr {$kind eq "ICG" ? "GCLK" : "Y"}]]
+  set register ""
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      set register [[$iterm getInst] getName]
+    }
+  }
+  if {$register eq "" || $inst in $inner_leaves} {
+    continue
+  }
+  set original [$inst getMaster]
+  set options {}
+  foreach master [dict get $leaf_sizes $kind] {
+    $inst swapMaster [$db findMaster $master]
+    set reached [pin_arrivals $register/CLK]
+    set option [list $master [expr {[dict get $reached slow] - [dict get $means slow]}] \
+      [expr {[dict get $reached fast] - [dict get $means fast]}]]
+    if {[get_property [get_pins $register/CLK] slew_max] <= $clock_slew_limit} {
+      lappend options $option
+    }
+  }
+  $inst swapMaster $original
+  if {![llength $options]} {
+    set options [list $option]
+  }
+  dict set leaf_options [$inst getName] $options
+}
+set delays [concat {*}[lmap {name options} $leaf_options { lmap option $options { lindex $option 1 } }]]
+set leaf_target 0.0
+set leaf_miss 1e9
+for {set target [tcl::mathfunc::min {*}$delays]} {$target <= [tcl::mathfunc::max {*}$delays]} \
+    {set target [expr {$target + 0.5}]} {
+  set miss 0.0
+  dict for {name options} $leaf_options {
+    set nearest 1e9
+    foreach option $options {
+      set nearest [expr {min($nearest, abs([lindex $option 1] - $target))}]
+    }
+    set miss [expr {max($miss, $nearest)}]
+  }
+  if {$miss < $leaf_miss} {
+    set leaf_target $target
+    set leaf_miss $miss
+  }
+}
+dict for {name options} $leaf_options {
+  set chosen [lindex [lsort -real -index 1 [lmap option $options {
+    list [lindex $option 0] [expr {abs([lindex $option 1] - $leaf_target)}] }]] 0 0]
+  [$block findInst $name] swapMaster [$db findMaster $chosen]
+}
+puts [format "cts: port leaves sized to %.1f ps from the branch root at SS, largest miss %.1f ps" $leaf_target $leaf_miss]
+
+# A larger leaf is legalized again among its neighbors.
+foreach inst $port_cells {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $port_cells {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+lassign [subtree [$block findNet clk]] free_nets
+set root_candidates {}
+lassign [$port_root getLocation] root_x root_y
+foreach net $free_nets {
+  if {[string match port_clock* [$net getName]]} {
+    continue
+  }
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend root_candidates [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" \
+    [microns [expr {abs($x - $root_x) + abs($y - $root_y)}]]]
+}
+estimate_parasitics -placement
+set root_input [$port_root findITerm A]
+set root_offset {slow 0.0 fast 0.0}
+set best_root ""
+set best_error 1e9
+for {set round 0} {$round < 6} {incr round} {
+  set at_root [pin_arrivals port_clock_root/A]
+  set offsets [port_offsets $port_regs]
+  set choice ""
+  set choice_cost 1e9
+  foreach candidate $root_candidates {
+    lassign $candidate net pin distance
+    set reached [pin_arrivals $pin]
+    set cost 0.0
+    foreach corner {slow fast} {
+      set miss [expr {[dict get $reached $corner] - [dict get $at_root $corner] \
+        + [lindex [dict get $offsets $corner] 0] + [dict get $root_offset $corner]}]
+      set cost [expr {max($cost, abs($miss))}]
+    }
+    set cost [expr {$cost + 0.1 * $distance}]
+    if {$cost < $choice_cost} {
+      set choice $net
+      set choice_cost $cost
+      set predicted [dict create]
+      foreach corner {slow fast} {
+        dict set predicted $corner [expr {[dict get $reached $corner] - [dict get $at_root $corner] \
+          + [lindex [dict get $offsets $corner] 0] + [dict get $root_offset $corner]}]
+      }
+    }
+  }
+  $root_input disconnect
+  $root_input connect $choice
+  estimate_parasitics -placement
+  set offsets [port_offsets $port_regs]
+  set error 0.0
+  foreach corner {slow fast} {
+    lassign [dict get $offsets $corner] mean low high
+    set error [expr {max($error, abs($low), abs($high))}]
+  }
+  puts [format "port branch round %d: hung on %s, slow %s, fast %s (mean, earliest, latest in ps)" \
+    $round [$choice getName] [lmap value [dict get $offsets slow] { format %.1f $value }] \
+    [lmap value [dict get $offsets fast] { format %.1f $value }]]
+  if {$error < $best_error} {
+    set best_root $choice
+    set best_error $error
+  }
+  # The estimate missed by the mean offset; the next choice allows for it.
+  foreach corner {slow fast} {
+    dict set root_offset $corner [expr {[dict get $root_offset $corner] \
+      + [lindex [dict get $offsets $corner] 0] - [dict get $predicted $corner]}]
+  }
+  if {abs([lindex [dict get $offsets slow] 0]) < 5.0 && abs([lindex [dict get $offsets fast] 0]) < 5.0} {
+    break
+  }
+}
+$root_input disconnect
+$root_input connect $best_root
+estimate_parasitics -placement
+
+# Each inner register's leaf takes the trunk net that brings it nearest the branch's mean,
+# predicted from the arrival at that net's driver and the leaf's own delay.
+set offsets [port_offsets $port_regs]
+set branch_means [dict create]
+foreach corner {slow fast} {
+  dict set branch_means $corner [expr {[mean_clock_arrival clk $corner] + [lindex [dict get $offsets $corner] 0]}]
+}
+foreach leaf $inner_leaves {
+  set input [$leaf findITerm A]
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set register [[$iterm getInst] getName]
+    }
+  }
+  set reached [pin_arrivals $register/CLK]
+  set driver [driver_pin [$input getNet]]
+  set from [pin_arrivals "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set best ""
+  set best_error 1e9
+  foreach net $trunk_nets {
+    set driver [driver_pin $net]
+    set at [pin_arrivals "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    lassign [[$driver getInst] getLocation] x y
+    set error 0.0
+    foreach corner {slow fast} {
+      set predicted [expr {[dict get $at $corner] + [dict get $reached $corner] - [dict get $from $corner]}]
+      set error [expr {max($error, abs($predicted - [dict get $branch_means $corner]))}]
+    }
+    set error [expr {$error + 0.05 * [microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts "port branch: $register hung on [$best getName]"
+}
+estimate_parasitics -placement
 port_arrival_report $port_regs
 
-# A register still more than 30 ps off the mean once its branch has moved, such as departed
-# at the end of a long clock wire in the seventh pass (+63 ps), is hung higher up its own
-# clock path, ahead of timing repair.
-balance_port_registers $block $port_regs 30.0
-port_arrival_report $port_regs
+# Each leaf's registers against the mean of all registers
+set channel [open $report/5_cts_port_branch.txt w]
+foreach inst $port_cells {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {![is_register [$block findInst [lindex $loads 0]]]} {
+    continue
+  }
+  set offsets [port_offsets $loads]
+  lassign [$inst getLocation] x y
+  puts $channel [format "%-28s %-22s %6.1f %6.1f %3d registers  slow %s  fast %s" [$inst getName] \
+    [[$inst getMaster] getName] [microns $x] [microns $y] [llength $loads] \
+    [lmap value [dict get $offsets slow] { format %+.1f $value }] [lmap value [dict get $offsets fast] { format %+.1f $value }]]
+}
+close $channel
 
 # SRAM BRANCHES
 # Each macro stays below the root gate of its unit and takes its clock from a buffer of its
@@ -524,13 +1026,134 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# SRAM GATES
+# A unit whose gated branch is too shallow for the lead leaves its macros late below any net
+# of it: on release 1.1's tree the join macros landed 37 to 41 ps after their target, and
+# the output window's 128 ps after, hung on the gate's own output. The wire from the gate
+# to the far macros is most of it. Such a unit's macros take a copy of its root gate, with
+# the same enable and test pins, at the middle of their clock buffers, and the copy hangs
+# on the free clock's net that brings them to the target. The copy sees the clock later
+# than the root gate, so its enable has more time.
+lassign [subtree [$block findNet clk]] free_nets
+set free_candidates {}
+foreach net $free_nets {
+  set driver [driver_pin $net]
+  if {$driver ne "NULL" && ![string match port_clock* [$net getName]]} {
+    lappend free_candidates [list $net [$driver getInst]]
+  }
+}
+set late_units [dict create]
+foreach branch $branches {
+  if {[dict get $branch arrival] - [dict get $branch target] > $tolerance} {
+    dict lappend late_units [dict get $branch root] $branch
+  }
+}
+set gate_index 0
+set sram_gates [dict create]
+dict for {root unit} $late_units {
+  set root_gate [[driver_pin [$block findNet $root]] getInst]
+  set xs [lmap branch $unit { lindex [[dict get $branch buffer] getLocation] 0 }]
+  set ys [lmap branch $unit { lindex [[dict get $branch buffer] getLocation] 1 }]
+  set x [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set gate [odb::dbInst_create $block [$root_gate getMaster] sram_gate_$gate_index]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  foreach iterm [$root_gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+      [$gate findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  set gated [odb::dbNet_create $block sram_gate_net_$gate_index]
+  $gated setSigType CLOCK
+  [$gate findITerm GCLK] connect $gated
+  foreach branch $unit {
+    set input [[dict get $branch buffer] findITerm A]
+    $input disconnect
+    $input connect $gated
+  }
+  set candidates {}
+  foreach entry $free_candidates {
+    lassign $entry net driver
+    lassign [$driver getLocation] dx dy
+    lappend candidates [list $net "[$driver getName]/[[[driver_pin $net] getMTerm] getName]" \
+      [microns [expr {abs($dx - $x) + abs($dy - $y)}]]]
+  }
+  dict set sram_gates $root [dict create gate $gate unit $unit candidates $candidates offset 0.0]
+  incr gate_index
+}
+global_connect
+detailed_placement
 
-# Each macro must still be clocked through buffers only from the root gate of its unit.
+dict for {root entry} $sram_gates {
+  set gate [dict get $entry gate]
+  set unit [dict get $entry unit]
+  set target [dict get [lindex $unit 0] target]
+  set input [$gate findITerm CLK]
+  set correction 0.0
+  set best ""
+  set best_error 1e9
+  for {set round 0} {$round < 6} {incr round} {
+    # The macros' arrival follows the copy's clock input one for one.
+    set choice ""
+    set choice_cost 1e9
+    foreach candidate [dict get $entry candidates] {
+      lassign $candidate net pin distance
+      set cost [expr {abs([arrival $pin] + $correction - $target) + $distance_cost * $distance}]
+      if {$cost < $choice_cost} {
+        set choice $net
+        set choice_cost $cost
+        set predicted [expr {[arrival $pin] + $correction}]
+      }
+    }
+    $input disconnect
+    $input connect $choice
+    estimate_parasitics -placement
+    set reached 0.0
+    foreach branch $unit {
+      set reached [expr {$reached + [arrival "[[dict get $branch macro] getName]/clk"]}]
+    }
+    set reached [expr {$reached / [llength $unit]}]
+    puts [format "sram gate %s: hung on %s, macros at %.1f ps against %.1f ps" [$gate getName] \
+      [$choice getName] $reached $target]
+    if {abs($reached - $target) < $best_error} {
+      set best $choice
+      set best_error [expr {abs($reached - $target)}]
+    }
+    if {abs($reached - $target) <= $tolerance} {
+      break
+    }
+    set correction [expr {$correction + $reached - $predicted}]
+  }
+  $input disconnect
+  $input connect $best
+}
+estimate_parasitics -placement
+set updated {}
+foreach branch $branches {
+  dict set branch arrival [arrival "[[dict get $branch macro] getName]/clk"]
+  set source [buffered_source [[[dict get $branch macro] findITerm clk] getNet]]
+  if {[string match sram_gate_net_* [$source getName]]} {
+    set gate [[driver_pin $source] getInst]
+    dict set branch net "[[[$gate findITerm CLK] getNet] getName] through [$gate getName]"
+  }
+  lappend updated $branch
+}
+set branches $updated
+
+# Each macro must still be clocked through buffers only from the root gate of its unit, or
+# from a copy of it with the same enable.
 set report_file [open $report/5_cts_sram_clocks.txt w]
 foreach branch $branches {
   set source [buffered_source [[[dict get $branch macro] findITerm clk] getNet]]
+  set root_gate [[driver_pin [$block findNet [dict get $branch root]]] getInst]
   if {[$source getName] ne [dict get $branch root]} {
-    error "cts: [[dict get $branch macro] getName] is clocked from [$source getName]"
+    set gate [[driver_pin $source] getInst]
+    if {![string match sram_gate_* [$gate getName]]
+        || [[$gate findITerm ENA] getNet] ne [[$root_gate findITerm ENA] getNet]} {
+      error "cts: [[dict get $branch macro] getName] is clocked from [$source getName]"
+    }
   }
   puts $report_file [format "%s: root %s, target %.1f ps, arrival %.1f ps, hung on %s" \
     [[dict get $branch macro] getName] [dict get $branch root] [dict get $branch target] \
@@ -538,26 +1161,13 @@ foreach branch $branches {
 }
 close $report_file
 
-# TIMING REPAIR
-scan_repair_constraints
-estimate_parasitics -placement
-timing_summary branches
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -repair_tns 100 -verbose
-read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
-repair_timing -setup -setup_margin 10 -repair_tns 100
-detailed_placement
-check_placement -verbose
-write_db $build/5_cts.odb
+# A second pass mends what the port root's and the SRAM gates' taps added.
+mend_clock_slew 1
+port_arrival_report $port_regs
 
-# REPORTS
-# Slack is reported in the functional mode as the SDC states it.
-read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
-estimate_parasitics -placement
-timing_summary cts
-report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} > $report/5_cts_setup.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} > $report/5_cts_hold.rpt
-report_clock_skew > $report/5_cts_skew.rpt
-port_arrival_report [port_path_registers]
+# The tree is written here, and its timing is repaired in a session of its own: in the same
+# session, repair_design stopped with a segmentation fault in the netlist's pin lookup on two
+# trials of the port branch.
+global_connect
+check_placement -verbose
+write_db $build/5_1_tree.odb

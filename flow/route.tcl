@@ -72,6 +72,11 @@ read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 check_placement -verbose
+
+# Decap goes in after repair, so that its buffers keep their places, and before the routes
+# that the detailed router starts from.
+source $::env(DLP_ROOT)/flow/decap.tcl
+
 # The routes are made again from scratch. Incremental global routing stopped on the sixth
 # pass's first hold buffer with an edge usage of 65507 in one tile (GRT-0228), a count that had
 # gone below zero.

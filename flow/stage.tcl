@@ -11,7 +11,7 @@ proc timing_summary {stage} {
   }
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
       incr cells
     }
   }
@@ -113,223 +113,23 @@ proc port_arrival_report {registers} {
   }
 }
 
-# PORT BRANCHES
-# The tree builder balances the port registers with the rest and pads their branches with
-# delay buffers, which leaves them later than the mean arrival that their budgets count from.
-# Each branch below such a chain is hung higher up the chain, at the net that brings its port
-# registers nearest the mean at both corners, and the buffers left without a load are removed.
-proc clock_pin_of {inst} {
-  set master [[$inst getMaster] getName]
-  $inst findITerm [expr {[regexp {^(ICG|SDF|DFF)} $master] ? "CLK" : "A"}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# In the functional mode the scan ports have budgets from the mean arrival too, so the first
+# and last register of each core chain are registers on port paths.
+proc scan_port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  for {set chain 0} {$chain < 15} {incr chain} {
+    set pins [concat [get_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only -flat] \
+      [get_fanin -to [get_ports "scan_out\[$chain\]"] -startpoints_only -flat]]
+    foreach pin $pins {
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+      }
     }
   }
-  return NULL
-}
-
-proc mean_port_offset {registers means} {
-  set error 0.0
-  foreach corner {slow fast} {
-    set total 0.0
-    foreach register $registers {
-      set total [expr {$total + [dict get [pin_arrivals $register/CLK] $corner]}]
-    }
-    set error [expr {max($error, abs($total / [llength $registers] - [dict get $means $corner]))}]
-  }
-  return $error
-}
-
-proc balance_port_branches {block registers} {
-  source /opt/signoff/sdc.tcl
-  set dbu [$block getDbUnitsPerMicron]
-
-  # The cell under the lowest delay buffer on each register's clock path.
-  set branches [dict create]
-  foreach register $registers {
-    set below [$block findInst $register]
-    set net [[clock_pin_of $below] getNet]
-    for {set step 0} {$step < 60} {incr step} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set cell [$driver getInst]
-      if {[string match delaybuf_* [$cell getName]]} {
-        dict lappend branches [$below getName] $register
-        break
-      }
-      set below $cell
-      set net [[clock_pin_of $cell] getNet]
-    }
-  }
-
-  foreach {name group} $branches {
-    set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
-    set inst [$block findInst $name]
-    set input [clock_pin_of $inst]
-    set current [$input getNet]
-    set before [mean_port_offset $group $means]
-    lassign [$inst getLocation] x y
-
-    # Candidates up the chain, each predicted from the arrival at its driver.
-    set reached [dict create]
-    foreach corner {slow fast} {
-      set total 0.0
-      foreach register $group {
-        set total [expr {$total + [dict get [pin_arrivals $register/CLK] $corner]}]
-      }
-      dict set reached $corner [expr {$total / [llength $group]}]
-    }
-    set at_input [pin_arrivals "$name/[[$input getMTerm] getName]"]
-    set best ""
-    set best_error [expr {$before - 5.0}]
-    set net $current
-    for {set step 0} {$step < 60} {incr step} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set upper [$driver getInst]
-      set net [[$upper findITerm A] getNet]
-      set source [net_driver $net]
-      if {$source eq "NULL"} {
-        break
-      }
-      set arrivals [pin_arrivals "[[$source getInst] getName]/[[$source getMTerm] getName]"]
-      lassign [[$source getInst] getLocation] sx sy
-      set distance [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]
-      set error 0.0
-      foreach corner {slow fast} {
-        set miss [expr {[dict get $arrivals $corner] + [dict get $reached $corner] - \
-          [dict get $at_input $corner] - [dict get $means $corner]}]
-        set error [expr {max($error, abs($miss))}]
-      }
-      set error [expr {$error + 0.3 * $distance}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      puts [format "port branch %s: %d port registers %.1f ps off the mean, left" \
-        $name [llength $group] $before]
-      continue
-    }
-
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    set after [mean_port_offset $group $means]
-    if {$after >= $before} {
-      $input disconnect
-      $input connect $current
-      estimate_parasitics -placement
-      puts [format "port branch %s: %d port registers %.1f ps off the mean, left" \
-        $name [llength $group] $before]
-      continue
-    }
-    puts [format "port branch %s: %d port registers from %.1f to %.1f ps off the mean, hung on %s" \
-      $name [llength $group] $before $after [$best getName]]
-
-    # Delay buffers left without a load
-    set net $current
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set cell [$driver getInst]
-      set upper [[$cell findITerm A] getNet]
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $net
-      set net $upper
-    }
-  }
-}
-
-# A register still off the mean after its branch moved, such as one at the end of a long
-# wire, is hung on a net of its own clock path, at the register or at the topmost buffer that
-# serves it alone.
-proc balance_port_registers {block registers limit} {
-  source /opt/signoff/sdc.tcl
-  set dbu [$block getDbUnitsPerMicron]
-  set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
-  foreach register $registers {
-    set before [mean_port_offset [list $register] $means]
-    if {$before <= $limit} {
-      continue
-    }
-    set mover [$block findInst $register]
-    while {1} {
-      set driver [net_driver [[clock_pin_of $mover] getNet]]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set loads 0
-      foreach iterm [[[[$driver getInst] findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads > 1} {
-        break
-      }
-      set mover [$driver getInst]
-    }
-    set input [clock_pin_of $mover]
-    set current [$input getNet]
-    lassign [$mover getLocation] x y
-    set reached [pin_arrivals $register/CLK]
-    set at_input [pin_arrivals "[$mover getName]/[[$input getMTerm] getName]"]
-    set best ""
-    set best_error [expr {$before - 5.0}]
-    set net $current
-    for {set step 0} {$step < 60} {incr step} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-      set source [net_driver $net]
-      if {$source eq "NULL"} {
-        break
-      }
-      set arrivals [pin_arrivals "[[$source getInst] getName]/[[$source getMTerm] getName]"]
-      lassign [[$source getInst] getLocation] sx sy
-      set distance [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]
-      set error 0.0
-      foreach corner {slow fast} {
-        set miss [expr {[dict get $arrivals $corner] + [dict get $reached $corner] - \
-          [dict get $at_input $corner] - [dict get $means $corner]}]
-        set error [expr {max($error, abs($miss))}]
-      }
-      set error [expr {$error + 0.3 * $distance}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      puts [format "port register %s: %.1f ps off the mean, left" $register $before]
-      continue
-    }
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    set after [mean_port_offset [list $register] $means]
-    if {$after >= $before} {
-      $input disconnect
-      $input connect $current
-      estimate_parasitics -placement
-      puts [format "port register %s: %.1f ps off the mean, left" $register $before]
-      continue
-    }
-    puts [format "port register %s: from %.1f to %.1f ps off the mean, %s hung on %s" \
-      $register $before $after [$mover getName] [$best getName]]
-  }
+  dict keys $found
 }

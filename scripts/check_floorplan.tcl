@@ -169,16 +169,34 @@ foreach {edge y} [list south [$die yMin] north [$die yMax]] {
 # SCAN
 # Every flop is an SDFH with its test enable on scan_en. The only others allowed are the
 # asynchronous-set and -reset flops of the reset synchronizers, which have no scan twin in the
-# kit.
+# kit, and the spare flops, which stay off the chains with their test enable and scan input
+# tied low.
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set loose {}
 set synchronizer_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} {
     continue
   }
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    set enable [[$inst findITerm SE] getNet]
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$enable ne "NULL" && [tied_low $enable] && $scan_input ne "NULL" && [tied_low $scan_input]} {
+      incr spare_flops
+      continue
+    }
+  } elseif {[string match SDFH* $master]} {
     set enable [[$inst findITerm SE] getNet]
     if {$enable ne "NULL" && [source_port $enable] eq "scan_en"} {
       incr scan_flops
@@ -201,7 +219,7 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {[llength $loose] == 0}] [expr {[llength $loose] \
   ? "[llength $loose] flops are not scan flops on scan_en, such as [lindex $loose 0]" \
-  : "$scan_flops scan flops on scan_en, $synchronizer_flops reset synchronizer flops"}]
+  : "$scan_flops scan flops on scan_en, $synchronizer_flops reset synchronizer flops, $spare_flops spare flops off the chains"}]
 
 # ROUTING LAYERS
 # The flow's own setting, and the layers of the block's pins.

@@ -39,14 +39,21 @@ proc clock_source {net} {
 read_db $database
 
 # FLOPS BY CLOCK SOURCE
+# A spare flop has its clock tied low until a change uses it, and counts as a flop outside
+# every clock gate.
 set flops 0
 set gated 0
+set spare_flops 0
 array set ungated {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
     continue
   }
   incr flops
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   set source "unconnected"
   if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
@@ -67,6 +74,7 @@ if {$flops == 0} {
 foreach source [lsort [array names ungated]] {
   puts [format "ungated %6d flops on %s" $ungated($source) $source]
 }
+puts [format "ungated %6d spare flops" $spare_flops]
 set share [expr {100.0 * $gated / $flops}]
 set passed [expr {$share >= $minimum_share}]
 puts [format "%s gating_share %d of %d flops behind clock gates, %.2f%% (at least %.1f%%) in %s" \

@@ -3,7 +3,7 @@ DLP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 endif
 DLP_BUILD ?= $(DLP_ROOT)/build/dlp
 
-.PHONY: check-slvt check-gating check-four-state check-scan-flush
+.PHONY: check-slvt check-gating check-four-state check-scan-flush check-spares
 
 # SLVT SHARE
 check-slvt: $(DLP_BUILD)/6_final.odb
@@ -16,6 +16,13 @@ check-gating: $(DLP_BUILD)/1_synth.odb $(DLP_BUILD)/6_final.odb
 	cd $(DLP_ROOT) && status=0 && for database in $^; do \
 	  env DLP_DB=$$database openroad -no_init -exit scripts/check_gating_share.tcl || status=1; \
 	done && exit $$status
+
+# SPARE CELLS
+# The list of spares by cluster goes to the reports. DLP_SPARE_DISTANCE in the environment may
+# set another limit in um than 40.
+check-spares: $(DLP_BUILD)/6_final.odb
+	cd $(DLP_ROOT) && env DLP_DB=$(DLP_BUILD)/6_final.odb DLP_SPARE_LIST=$(DLP_BUILD)/reports/spare_list.txt \
+	  openroad -no_init -exit scripts/spare_list.tcl
 
 # FOUR-STATE RESET
 check-four-state: $(DLP_BUILD)/1_synth.v

@@ -262,9 +262,24 @@ for chain, (flops, inversion) in netlist_chains.items():
             problems.append(f"{flop} lies on chains {owner[flop]} and {chain}")
         owner[flop] = chain
 scan_flops = [name for name, (cell, pins) in instances.items() if cell.startswith("SDFH")]
-off_chain = [name for name in scan_flops if name not in owner]
+
+
+# A spare flop stays off the chains, with its test enable and scan input on a tie-low cell.
+def tied_low(name, pin):
+    net = single_bit(name, pin)
+    return net is not None and any(cell.startswith("TIELO") for _, cell, _ in drivers.get(net, []))
+
+
+spare_flops = [name for name in scan_flops if name.startswith("spare_")]
+for name in spare_flops:
+    if name in owner:
+        problems.append(f"spare flop {name} lies on chain {owner[name]}")
+    elif not (tied_low(name, "SE") and tied_low(name, "SI")):
+        problems.append(f"spare flop {name} lies on no chain but its SE or SI is not tied low")
+off_chain = [name for name in scan_flops if name not in owner and not name.startswith("spare_")]
 if len(netlist_chains) == CHAINS and off_chain:
-    problems.append(f"{len(off_chain)} of {len(scan_flops)} scan flops lie on no chain, {off_chain[0]} first")
+    problems.append(f"{len(off_chain)} of {len(scan_flops) - len(spare_flops)} scan flops lie on no chain, "
+                    f"{off_chain[0]} first")
 
 # CHAIN REPORT
 # The report of the scan stage must name the same flops in the same order. It writes the names
@@ -409,4 +424,4 @@ lengths = [len(netlist_chains[chain][0]) for chain in range(CHAINS)]
 core_lengths = lengths[:RING_CHAIN]
 print(f"PASS scan_flush: {CHAINS} chains, {sum(lengths)} scan flops, each chain's length and inversion as in the "
       f"netlist and {report_path.name} (clk chains {min(core_lengths)} to {max(core_lengths)} flops, ring_clk chain "
-      f"{lengths[RING_CHAIN]}) in {netlist_path} ({timing})")
+      f"{lengths[RING_CHAIN]}), {len(spare_flops)} spare flops off the chains, in {netlist_path} ({timing})")

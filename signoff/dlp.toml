@@ -142,6 +142,14 @@ command = "openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL pins_south"
 needs = ["build/dlp/4_place.odb", "build/dlp/1_synth.odb"]
 
+# The spare list must reject a spare gate whose output is in use.
+[[fault]]
+name = "spare_output_used"
+build = "openroad -exit -no_init tests/faults/spare_output_used.tcl"
+command = "openroad -no_init -exit scripts/spare_list.tcl"
+says = "FAIL spares"
+needs = ["build/dlp/6_final.odb"]
+
 # The view read-back must reject an abstract cut off halfway through its obstructions.
 [[fault]]
 name = "truncated_lef"
