@@ -300,7 +300,8 @@ before the registers.
 Every functional flop is a scan flop on a chain, except the seven reset flops (two synchronizer stages
 in each domain, the root gates' own synchronizer and ``port_rst``), which need an asynchronous set that
 no ASAP7 scan flop has. ``port_rst`` is a copy of the core reset, released one cycle after ``rst``,
-that qualifies ``s_axis_tready`` and ``m_axis_tvalid`` and is balanced with the port registers. Chains 0 to 14 hold ``clk`` flops and chain 15 holds the ``ring_clk`` flops, so no chain mixes
+that qualifies ``s_axis_tready`` and ``m_axis_tvalid`` and is balanced with the port registers.
+The spare flops stand off the chains until a change uses them (see Spare cells and decap). Chains 0 to 14 hold ``clk`` flops and chain 15 holds the ``ring_clk`` flops, so no chain mixes
 clocks and no lockup latch is needed. Each of chains 0 to 14 starts and ends on a stream port register,
 because in ``func`` the scan ports are budgeted from the mean clock arrival and their first and last
 flops count as port registers. Clock gates are ICG

@@ -280,6 +280,9 @@ proc port_cell {master name x y input output} {
   return $inst
 }
 
+# A net never takes a cell's name. A parasitics node NET:N whose NET is also a cell's name is
+# read as a pin of that cell and its wire is lost (STA-1652 on the first release 1.2 attempt,
+# on every free-clock leaf of the branch).
 proc clock_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
@@ -287,7 +290,7 @@ proc clock_net {name} {
 }
 
 # Trunk: level k has 2^k buffers at the middles of 2^k equal parts of the edge.
-set port_root_net [clock_net port_clock_root]
+set port_root_net [clock_net port_clock_root_net]
 set port_cells {}
 set level_nets [list [list $port_root_net]]
 for {set level 0} {$level < $trunk_levels} {incr level} {
@@ -322,7 +325,7 @@ foreach key [lsort -index 0 -integer [dict keys $segment_regs]] {
   if {$source ne "free" && ![dict exists $reused $source]} {
     set output [[[dict get $port_gates $source] findITerm GCLK] getNet]
   } else {
-    set output [clock_net port_clock_leaf_${segment}_$port_leaves]
+    set output [clock_net port_clock_leaf_net_${segment}_$port_leaves]
   }
   if {$source eq "free"} {
     lappend port_cells [port_cell BUFx4_ASAP7_75t_SL port_clock_leaf_${segment}_$port_leaves \
@@ -362,7 +365,7 @@ foreach name $inner_regs {
   }
   lassign [[$block findInst $name] getLocation] x y
   set segment [expr {max(0, min($segments - 1, int(($x - $edge_x0) / $segment_width)))}]
-  set output [clock_net port_clock_inner_$port_leaves]
+  set output [clock_net port_clock_inner_net_$port_leaves]
   set leaf [port_cell BUFx4_ASAP7_75t_SL port_clock_inner_$port_leaves $x $y \
     [lindex $last_level [expr {$segment / 2}]] $output]
   [[$block findInst $name] findITerm CLK] connect $output

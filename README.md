@@ -130,10 +130,18 @@ Open:
   resistance and capacitance, and sign-off's extraction reads the same wire capacitance at SS,
   TT and FF, so the corners differ only in the cells.
 - Two mutant survivors. Survivor 22 of the overall draw inverts the clock into the write gate
-  (`rtl/dlp_clock_gate.sv` line 9, `write_gate`). The writer's storage then takes its data on
-  the falling edge, half a cycle early, which a zero-delay simulation cannot tell from the rising
-  edge unless a store and the macro write of the previous word fall in one cycle. Static timing
-  of such a netlist would time half-cycle paths into the storage; no such run was made. No test was added for it in this release. Survivor
+  (`rtl/dlp_clock_gate.sv` line 9, `write_gate`), so that the writer's storage takes its data
+  on the falling edge, and no zero-delay bench can see it. Every register behind that gate is read
+  only on the same gated clock or a full cycle after its write: the write buffer loads only while
+  it is empty, the open words are read only by that load, and run-list entries are written only
+  into a filling half and read only from a ready one. A trial case outside the repository, with
+  stores at many word offsets, interleaved layers and a time-out flush, passed with the mutant;
+  `signoff run signoff/dlp.toml --only bench,mutants` with it as a thirteenth run gave 29 of 30
+  and 19 of 20 with the same survivors, and its traces of every join-macro access and run-list
+  read matched the unmutated RTL cycle for cycle in all thirteen runs (`runs/base_layers.rst`).
+  The case could not have been kept in any event, since sign-off's `design` check allows at most
+  twelve bench runs and the twelve cases are locked. Static timing of such a netlist would time
+  half-cycle paths into the storage; no such run was made. Survivor
   101 of the control draw is `busy` stuck at 0 in lane 3's flush choice
   (`rtl/dlp_join_lane.sv` line 80). It lets the lane flush a word in the cycle that stores into
   it, which can happen only when a half's PRB count drops below a layer's position while a
@@ -167,12 +175,12 @@ release 1.0 run it took 445 s, beside that run's first seven minutes. Other targ
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | sign-off's RTL bench check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/dlp/` |
-| `make cts`, `make route`, `make eco`, `make final` | scan stitching and the clock tree; global and detailed routing (`DLP_ROUTE_ITERATIONS` sets the router's last pass, 1 by default); the ECO stage on extracted parasitics (port register clock moves, clock pin slew, slew, setup and hold repair), whose route continues to convergence (`DLP_ECO_ROUTE_ITERATIONS`, 30 by default), and the post-route hold stage on the ECO route's extraction; fill, extraction and GDS |
-| `make views` | the hand-off views in `build/dlp/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make spares`, `make cts`, `make route`, `make eco`, `make final` | scan stitching and the spare cells; the clock tree with the port branch, and its timing repair in a second session (`5_1_tree.odb`, then `5_cts.odb`); decap, global and detailed routing (`DLP_ROUTE_ITERATIONS` sets the router's last pass, 1 by default); the ECO stage on extracted parasitics (slew, setup and hold repair on signal nets only; it stops if a clock net changed), whose route continues to convergence (`DLP_ECO_ROUTE_ITERATIONS`, 30 by default), and the post-route hold stage on the ECO route's extraction; fill, extraction and GDS |
+| `make views` | the hand-off views in `build/dlp/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode and the spare list (`dlp_spares.txt`) |
 | `make check-views` | loads every view with a tool that uses it and compares the netlist's setup slack with the flow's |
 | `make power-reports` | full power reports of the bench's idle, partial and full runs on the routed, extracted netlist, in `build/dlp/reports/power/` |
 | `make signoff` | every stage, the views, the full sign-off run (`signoff run --record`, into `build/signoff/dlp/`) and the project's own checks |
-| `make check-floorplan`, `check-slvt`, `check-gating`, `check-four-state`, `check-scan-flush`, `check-power` | one own check each |
+| `make check-floorplan`, `check-slvt`, `check-gating`, `check-spares`, `check-four-state`, `check-scan-flush`, `check-power` | one own check each |
 
 `DLP_BUILD` names another build folder; its sign-off folder then lies beside it under
 `build/signoff/`, and `build/dlp` must point at it, because sign-off's planted-fault commands
