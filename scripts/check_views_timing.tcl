@@ -108,12 +108,29 @@ foreach name {clk ring_clk} {
 
 # An ICG whose test enable is held at 1 passes no edge in OpenSTA, so the endpoints are judged in
 # the functional mode only.
+# The spare flops have their clock tied low until a metal-only change uses them, so they are
+# the only unclocked registers allowed; each must be named spare_* and be listed by its CLK pin.
+set spare_flops 0
 if {$mode eq "func" && [llength $problems] == 0} {
   sta::redirect_string_begin
-  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
+  set clean [check_setup -verbose -unconstrained_endpoints -loops -generated_clocks]
   set messages [sta::redirect_string_end]
   if {!$clean} {
-    lappend problems "unconstrained endpoints, unclocked registers or loops ([lindex [split [string trim $messages] "\n"] 0])"
+    lappend problems "unconstrained endpoints or loops ([lindex [split [string trim $messages] "\n"] 0])"
+  }
+  sta::redirect_string_begin
+  set clocked [check_setup -verbose -no_clock]
+  set messages [sta::redirect_string_end]
+  if {!$clocked} {
+    set lines [split [string trim $messages] "\n"]
+    set pins [lmap line [lrange $lines 1 end] { string trim $line }]
+    set others [lsearch -all -inline -not -regexp $pins {^spare_[A-Za-z0-9_]+/CLK$}]
+    if {![regexp {There are ([0-9]+) unclocked} [lindex $lines 0] -> listed] \
+        || $listed != [llength $pins] || [llength $others]} {
+      lappend problems "unclocked registers other than spare flops ([lindex $lines 0] [lindex $others 0])"
+    } else {
+      set spare_flops $listed
+    }
   }
 }
 if {[llength $problems] != 0} {
@@ -123,7 +140,7 @@ if {[llength $problems] != 0} {
   }
   exit 1
 }
-puts "PASS $sdc_key: loads alone, [join $periods {, }], scan_en at $case_value"
+puts "PASS $sdc_key: loads alone, [join $periods {, }], scan_en at $case_value[expr {$spare_flops ? ", $spare_flops spare flops unclocked" : ""}]"
 
 # SLACK
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

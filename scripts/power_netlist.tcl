@@ -28,7 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # SIMULATED COPY
 # The kit models the RVT flavour only. LVT and SLVT cells have the same function and pins, so
-# every cell is named by its RVT twin. Power is computed on the database itself.
+# every cell is named by its RVT twin. The bench's clock gate model is ICGx1's, and the larger
+# clock gates of the port branch (ICGx2 to ICGx4) have the same function and pins, so they are
+# simulated as ICGx1. Power is computed on the database itself.
 set input [open $::env(DLP_NETLIST)]
 set output [open $::env(DLP_SIM_NETLIST) w]
 set skipping 0
@@ -39,7 +41,8 @@ while {[gets $input line] >= 0} {
     incr removed
   }
   if {!$skipping} {
-    puts $output [regsub -all {_ASAP7_75t_(L|SL)\M} $line {_ASAP7_75t_R}]
+    puts $output [regsub -all {\mICGx[234]_ASAP7_75t_R\M} \
+      [regsub -all {_ASAP7_75t_(L|SL)\M} $line {_ASAP7_75t_R}] {ICGx1_ASAP7_75t_R}]
   }
   if {$skipping && [string match {*);} $line]} {
     set skipping 0
