@@ -42,12 +42,19 @@ if {[llength $macros] != 9} {
 }
 set scene [sta::cmd_scene]
 
+# The spare cells have their inputs tied low and their outputs open, so the bench's simulated
+# copy leaves them out. Their pins are held at 0, which is what they do.
+set spare_pins [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "direction != internal"]
+
 # STANDARD-CELL POWER OF EACH RUN
 # Each run's activity file covers every pin of the netlist, so reading the next one replaces
 # all of the previous annotation.
 set failures {}
 foreach run {full partial idle} {
   read_saif -scope TOP/dlp_tb/dut $work/$run.saif
+  if {[llength $spare_pins]} {
+    set_power_activity -pins $spare_pins -activity 0 -duty 0
+  }
 
   sta::redirect_string_begin
   report_activity_annotation
@@ -55,6 +62,9 @@ foreach run {full partial idle} {
   if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
     lappend failures "the annotation of the $run run cannot be read"
     continue
+  }
+  if {[regexp {user\s+(\d+)} $annotation -> user]} {
+    incr annotated $user
   }
   set share [expr {100.0 * $annotated / max(1, $annotated + $missing)}]
 
