@@ -62,9 +62,9 @@ root comes nearest one common delay, leaving out sizes whose clock pins would pa
     port arrival slow: 342 registers, mean 456.2 ps, worst +8.8 ps at array.u_egress.m_axis_tdata\[75\]_reg
     port arrival fast: 342 registers, mean 284.3 ps, worst +6.0 ps at parser.s_axis_tready_reg
 
-On the release 1.2 run's detailed route, before the ECO stage, with the ECO stage's own
-extraction (``6_2_eco_before.spef``) and one corner loaded at a time (``scripts/port_arrivals.tcl``),
-against release 1.1's run at the same point:
+On the release 1.2 run's detailed route (commit 5be83f4), before the ECO stage, with the ECO
+stage's own extraction (``6_2_eco_before.spef``) and one corner loaded at a time
+(``scripts/port_arrivals.tcl``), against release 1.1's run at the same point:
 
 .. list-table::
    :header-rows: 1
@@ -74,22 +74,22 @@ against release 1.1's run at the same point:
      - Release 1.2
    * - SS
      - -11.9 to +64.3 (``departed``)
-     - -16.8 to +3.9 (``parser.port_data[0]``)
+     - -13.6 to +4.0 (``parser.port_data[11]``)
    * - TT
      - -11.9 to +54.8 (``departed``)
-     - -13.3 to +2.4 (``parser.port_data[0]``)
+     - -11.4 to +2.5 (``m_axis_tuser[0]``)
    * - FF
      - -12.3 to +49.1 (``departed``)
-     - -11.0 to +1.8 (``parser.port_data[0]``)
+     - -10.5 to +1.9 (``m_axis_tuser[0]``)
 
 ::
 
-    port arrivals SS: 342 registers, mean of all registers 406.7 ps, from -16.8 to +3.9 ps, worst -16.8 ps at parser.port_data\[0\]_reg
-    port arrivals TT: 342 registers, mean of all registers 310.1 ps, from -13.3 to +2.4 ps, worst -13.3 ps at parser.port_data\[0\]_reg
-    port arrivals FF: 342 registers, mean of all registers 257.2 ps, from -11.0 to +1.8 ps, worst -11.0 ps at parser.port_data\[0\]_reg
+    port arrivals SS: 342 registers, mean of all registers 406.8 ps, from -13.6 to +4.0 ps, worst -13.6 ps at parser.port_data\[11\]_reg
+    port arrivals TT: 342 registers, mean of all registers 310.1 ps, from -11.4 to +2.5 ps, worst -11.4 ps at array.u_egress.m_axis_tuser\[0\]_reg
+    port arrivals FF: 342 registers, mean of all registers 257.2 ps, from -10.5 to +1.9 ps, worst -10.5 ps at array.u_egress.m_axis_tuser\[0\]_reg
 
-The routed wires made the branch some 8 ps earlier against the mean than the tree stage's
-estimate, which is within the budget, so nothing after routing touches it.
+The routed wires made the branch a few ps earlier against the mean than the tree stage's
+estimate, well within the budget, so nothing after routing touches it.
 
 The gate copies' enable comes from ``m_axis_tready`` without a register (design review DR33). After
 the tree stage's repair the farthest copy, ``port_clock_gate_4_5`` at x = 64.5 um, had 26.1 ps of
@@ -128,7 +128,7 @@ Hold cells in front of SRAM inputs after the tree stage's repair (``scripts/hold
      - 1,667
      - 921
      - 1,003
-   * - trial with every change, on the spare stage's database
+   * - release 1.2 run (5be83f4), the same on the trial of 68b9b6d
      - 1,923
      - 152
      - 845
@@ -147,6 +147,28 @@ mending moved to the tree stage, at 52 ps::
 
 The first pass counts the port branch's leaves before they are sized. A second pass runs after the
 port root's and the SRAM gates' taps.
+
+Spare cells and decap
+---------------------
+
+The spare stage (``flow/spares.tcl``) runs after scan stitching and before the tree, and the
+decap goes in with the route stage, after its repair and before global routing. On the release
+1.2 attempts both gave the same figures as on the trials::
+
+    spares: 40 clusters, 519 cells, 59.41 um2 (0.14% of the core)
+    spares: worst distance from a row site to a spare flop 28.1 um, at 208.7 97.1
+    decap: 31002 cells, 4924.0 um2, 11.95% of the core area (41204.3 um2); 13135 of them within 1.0 um and 1 row of a clock driver or MAC cell
+    route: global route without overflow
+
+Global routing with and without decap, on release 1.1's tree, gave the same overflow (0), wire
+length (605,643 um) and layer usage, since the decap cells have no pins. The first pass of the
+detailed router left 1,358 violations on the first release 1.2 attempt, against 1,348 on release
+1.0's run, and the ECO stage's route ended at zero. The kit's Liberty has no decap cell, so
+their power, leakage and capacitance count nowhere.
+
+The own check ``check-spares`` lists the spares by cluster and fails when any spare is used,
+moved, or more than 40 um from a row site. Its planted fault (a spare NAND2 driving a new net)
+gave ``FAIL spares ... 1 problems`` on the spare stage's database.
 
 Failures on the way
 -------------------
@@ -205,3 +227,131 @@ twelve existing cases came out byte-identical from the extended generator.
 The case was not kept. Sign-off's ``design`` check refuses a thirteenth bench run
 (``fail bench/runs: 13 runs (at most 12)``), and the twelve cases are locked. Survivor 22 stays
 listed, with these runs as its reason.
+
+Release 1.2 runs
+----------------
+
+First attempt: commit 68b9b6d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One unattended ``make signoff`` from a fresh clone of 68b9b6d, with ``build/`` linked to an empty
+folder, ran every stage. Its tree stage gave the trial's figures to the digit. The ECO stage
+changed no clock net and added no hold cell after routing::
+
+    eco: 3247 clock nets, none changed
+    eco slow: setup WNS 12.8 TNS 0.0, hold WNS 15.2 TNS 0.0 (ps)
+    eco fast: setup WNS 169.2 TNS 0.0, hold WNS 5.5 TNS 0.0 (ps)
+    eco_hold: 0 cells added, 0 nets routed again
+
+Sign-off failed::
+
+    FAIL  parasitics   0 of 3 items passed, 311 s
+            fail SS: 10 of 66062 loaded nets have no or partial parasitics (unrouted or open?): port_clock_root, port_clock_leaf_0_0, port_clock_leaf_1_1, port_clock_leaf_2_2, port_clock_leaf_3_4 and 5 more
+    ERROR structure    0 of 1 items passed, 15 s
+            error run: yosys exited with 1: .../layout/final.v:297808: ERROR: Cannot add cell `\port_clock_inner_20' because a signal with the same name was already created at ...
+    SIGNOFF FAIL dlp (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The ten nets of the port branch's root, free-clock leaves and inner leaves had the names of the
+cells that drive them. A Verilog netlist cannot declare both, and the parasitics reader took each
+node ``NET:N`` of such a net for pin ``N`` of the cell (``STA-1652``) and dropped the wire. The
+``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power`` and ``ir`` checks, the
+views' read-back (so the planted fault ``truncated_lef``) and the own scan flush and power checks
+all stopped on the netlist. ``clocks``, ``slack``, ``electrical``, ``drc``, ``lvs``, ``routing``,
+``placement`` and ``grid`` passed, as did the own floorplan, SLVT, gating, spare and four-state
+checks. The nets now end in ``_net_`` (commit 5be83f4), and a comment in the tree stage says why.
+
+Release run: commit 5be83f4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One unattended ``make signoff`` from a fresh clone of 5be83f4, with ``build/`` linked to an empty
+folder, ran from 05:26 to 07:22 UTC (1 h 56 min; the hold stage had nothing to repair). Up to the
+detailed route its figures matched the first attempt to the digit, the tree and global route
+stages in every line and the router's first passes at 1,358 violations. No parasitics warning
+was left. The ECO stage again changed no clock net::
+
+    eco: 3247 clock nets, none changed
+    eco slow: setup WNS 12.8 TNS 0.0, hold WNS 15.2 TNS 0.0 (ps)
+    eco fast: setup WNS 169.3 TNS 0.0, hold WNS 5.5 TNS 0.0 (ps)
+    eco_hold: 0 cells added, 0 nets routed again
+
+Sign-off passed every check but ``faults``, and two of the project's own checks failed::
+
+    ERROR faults       3 of 4 items passed, 331 s
+            error truncated_lef: the command fails without the fault: ...
+    SIGNOFF FAIL dlp (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+    FAIL views_func_sdc: unconstrained endpoints, unclocked registers or loops (Warning: There are 43 unclocked register/latch pins.)
+    FAIL power_idle_ratio: /work/rel12b/build/dlp/6_final.v does not compile, see /work/rel12b/build/dlp/checks/power/compile.log
+
+- The view read-back (``scripts/check_views_timing.tcl``) failed any unclocked register, and the
+  43 spare flops have their clock tied low. Sign-off's planted fault ``truncated_lef`` runs the
+  same script and first checks that it passes without the fault, so ``faults`` failed with it.
+  The check now passes only when every unclocked register pin is a spare flop's ``CLK``; with one
+  spare flop renamed ``parser_extra_state_reg`` in a copy of the netlist view it fails::
+
+      FAIL views_func_sdc: unclocked registers other than spare flops (Warning: There are 43 unclocked register/latch pins. parser_extra_state_reg/CLK)
+
+- The power bench (``scripts/power_ratios.sh``) simulates the netlist with the project's ICGx1
+  model, since the kit's clock gate models are tables that Verilator does not read. The port
+  branch's leaves took ICGx2 to ICGx4, which had no model. The simulated copy now names them
+  ICGx1, which has the same function and pins; power is still computed on the database's own
+  cells.
+
+Both scripts are the project's checks, not inputs of the flow, so the build folder of this run
+stands as it is. They were fixed in commit 5c7f838 and run again on it, with
+``signoff run --record`` and ``signoff run --release`` (below). One ``make signoff`` from a clean
+checkout of the final commit has not been run.
+
+On the same build folder, with the fixed scripts (commit 7da28ab in the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-views``
+     - every view passes; ``PASS views_func_sdc: loads alone, clk 813.8 ps, ring_clk 20000.0 ps, scan_en at 0, 43 spare flops unclocked``; ``PASS views_netlist: setup WNS 12.83 ps at SS from the netlist and SPEF, the flow's 12.8 ps``
+   * - ``make check-power``
+     - ``PASS power_idle_ratio: 8.08%``, ``PASS power_partial_ratio: 43.73%``, 99.45% of pins annotated (98.80% before the spare cells' pins were counted as held at 0)
+   * - ``make power-reports``
+     - idle 8.08% and partial 43.74% of full-load standard-cell power
+   * - ``signoff run signoff/dlp.toml --record``
+     - ``SIGNOFF PASS dlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``; ``faults`` 4 of 4
+   * - ``signoff run signoff/dlp.toml --release``
+     - ``SIGNOFF PASS dlp: 30 passed; not applicable: frozen, antenna, rebuilt, levels``; ``record`` 16 of 16
+
+Power of the bench runs at TT on the routed, extracted netlist, against release 1.1::
+
+    power full     standard cells 17.6881 mW (internal 10.2569, switching 7.1165, leakage 0.3147), macros 21.3491 mW, 99.45% of pins annotated
+    power partial  standard cells 7.7357 mW (internal 4.5242, switching 2.8869, leakage 0.3247), macros 19.7075 mW, 99.45% of pins annotated
+    power idle     standard cells 1.4292 mW (internal 0.7707, switching 0.2793, leakage 0.3793), macros 1.2155 mW, 99.45% of pins annotated
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Full-load standard-cell power
+     - 17.85 mW
+     - 17.69 mW
+   * - Partial-load ratio
+     - 44.06%
+     - 43.73%
+   * - Idle ratio
+     - 8.31%
+     - 8.08%
+   * - Free-running clock buffers, every run
+     - 0.92 mW
+     - 0.86 mW, the port branch's trunk among them
+   * - Setup at SS, hold at FF
+     - +17.8 ps, +4.9 ps
+     - +12.8 ps, +5.5 ps
+   * - Worst port register from the mean at SS, TT and FF
+     - 39.1, 31.5 and 26.7 ps
+     - 13.6, 11.5 and 10.6 ps
+   * - Clock pin slew at TT
+     - 47.0 ps
+     - 46.0 ps
+
+What was not run: a ``make signoff`` from a clean checkout of the final commit, which would
+rebuild the same database and repeat these checks in one call.

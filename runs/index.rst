@@ -389,3 +389,53 @@ means the stage did not produce the figure.
      - 0
      - 10,946
      - ``release_1_1.rst``
+   * - port branch, first trial
+     - tree stage of the working tree on release 1.1's ``4_2_scan.odb``, every leaf a BUFx4 or an ICGx1
+     - clock tree, stopped before repair; port registers -34.7 to +12.8 ps from the mean at SS, leaves apart by up to 39 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``base_layers.rst``
+   * - port branch with leaf sizes and SRAM gate copies
+     - tree stage of the working tree, on release 1.1's ``4_2_scan.odb`` and on the spare stage's database
+     - clock tree; port registers -4.2 to +11.3 ps at SS, SRAM macros within 9 ps of their targets; ``repair_design`` stopped with a segmentation fault in the same session, twice
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``base_layers.rst``
+   * - tree stage and its repair in two sessions
+     - working tree as committed in 68b9b6d, on the spare stage's database
+     - clock tree with repair; port registers within 10.1 ps of the mean at SS and 6.6 ps at FF, 152 hold cells in front of SRAM inputs (release 1.1 1,667)
+     - +10.1
+     - 0
+     - +7.1
+     - -
+     - -
+     - -
+     - ``base_layers.rst``
+   * - release 1.2, first attempt
+     - 68b9b6d from a clean build folder of a fresh clone (RTL 5c06172), ``make signoff``
+     - every stage to GDS, views, sign-off and own checks; ``SIGNOFF FAIL``: ten port branch nets named like their cells broke the netlist for ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power``, ``ir`` and ``faults``, and their parasitics for ``parasitics``; ``clocks``, ``slack``, ``drc`` and ``lvs`` passed; no clock net changed in the ECO stage
+     - +12.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,896
+     - ``base_layers.rst``
+   * - release 1.2 run: one unattended ``make signoff`` from a clean checkout
+     - 5be83f4 from a clean build folder of a fresh clone (RTL 5c06172), ``make signoff``; own checks fixed in 5c7f838 and 7da28ab and run again on its build folder
+     - every stage to GDS, views, sign-off and own checks in 1 h 56 min; ``SIGNOFF FAIL`` on ``faults`` alone and own view and power checks failed on the spare flops and the port branch's clock gates; after the fix, ``SIGNOFF PASS`` (29 passed) and every own check passing on the same build; port registers within 13.6 ps of the mean, no clock net changed in the ECO stage, partial ratio 43.73%, idle 8.08%, full 17.69 mW
+     - +12.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,896
+     - ``base_layers.rst``
