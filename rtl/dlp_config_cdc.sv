@@ -106,4 +106,8 @@ module dlp_config_cdc
     end
   end
 
+  // CHECKS
+  // The ring node copies the counter hold at the edge that ends a cycle with set_taken high.
+  counts_stable_while_taken: assert property (@(posedge ring_clk) disable iff (ring_rst) set_taken |-> $stable(count_hold));
+
 endmodule
