@@ -71,6 +71,8 @@ module dlp
 
   // PARSER TO JOIN WRITER
   logic                       parser_tready;
+  logic [2:0]                 messages_open;
+  logic                       message_done;
   logic                       uw_valid;
   logic                       uw_ready;
   logic                       uw_head;
@@ -206,6 +208,8 @@ module dlp
     .uw_num_prb     (uw_num_prb),
     .uw_section_row (uw_section_row),
     .uw_iq_width    (uw_iq_width),
+    .messages_open  (messages_open),
+    .message_done   (message_done),
     .st_rd_en       (st_rd_en),
     .st_rd_addr     (st_rd_addr),
     .st_rd_data     (st_rd_data),
@@ -236,6 +240,8 @@ module dlp
     .uw_iq_width         (uw_iq_width),
     .cfg_slot            (cfg_slot),
     .s_axis_tready_q     (parser_tready),
+    .messages_open       (messages_open),
+    .message_done        (message_done),
     .jb_rd_en            (jb_rd_en),
     .jb_rd_addr          (jb_rd_addr),
     .jb_rd_data          (jb_rd_data),

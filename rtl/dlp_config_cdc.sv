@@ -23,6 +23,7 @@ module dlp_config_cdc
   logic     request_synced;
   logic     acknowledge_synced;
   logic     take;
+  logic     counts_taken;          // the counters went into the hold in this handshake
   dlp_cfg_t cfg_clamped;
   dlp_cfg_t cfg_hold;
   logic [NUM_ERRORS-1:0][7:0] count_hold;
@@ -91,9 +92,19 @@ module dlp_config_cdc
     end
   end
 
-  // The counter hold has no reset, so a core reset does not change it while the ring may be copying it.
+  // The counters are held only at the first take of a handshake. A core reset clears the acknowledge while
+  // the request is still high, and the take that follows falls where the ring may be copying the hold.
+  // Neither register is reset for that reason, and counts_taken is cleared by the request's low phase.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!request_synced) begin
+      counts_taken <= 1'b0;
+    end else if (take) begin
+      counts_taken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && !counts_taken) begin
       count_hold <= error_count;
     end
   end

@@ -21,6 +21,8 @@ module dlp_join_half (
   input  logic [3:0]      map_valid,         // of the half's slot copy
   input  logic [7:0]      prb_count,
   input  logic            tready_q,
+  input  logic [2:0]      messages_open,     // in reception, from the parser
+  input  logic            message_done,
   input  logic            close_hold,
   input  logic            timeout_hold,
   input  logic            flush_pending,
@@ -48,12 +50,17 @@ module dlp_join_half (
 
   half_state_t state_q;
   logic        start;
+  logic        complete_all;
   logic        complete_close;
+  logic        reception_hold;
   logic        count_tick;
   logic        unit_tick;
   logic [3:0]  prescale_q;
   logic [15:0] units_q;
   logic        expired_q;
+  logic        expiry_seen_q;
+  logic        expired_first_q;    // the time-out expired before every layer was complete
+  logic [2:0]  messages_left_q;
 
   // STATE
   assign free = (state_q == HALF_FREE);
@@ -62,8 +69,10 @@ module dlp_join_half (
   assign ready = (state_q == HALF_READY);
   assign start = open && free;
 
-  assign complete_close = filling && !close_hold && ((complete | ~map_valid) == 4'hF);
-  assign timeout_close = filling && !close_hold && !timeout_hold && expired_q && !complete_close;
+  assign complete_all = ((complete | ~map_valid) == 4'hF);
+  assign complete_close = filling && !close_hold && complete_all && !expired_first_q;
+  assign timeout_close = filling && !close_hold && !timeout_hold && expired_q && !complete_close
+                         && (!reception_hold || (expired_first_q && complete_all));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -125,6 +134,38 @@ module dlp_join_half (
       expired_q <= 1'b0;
     else if (unit_tick && (units_q == 16'd1))
       expired_q <= 1'b1;
+  end
+
+  // CLOSE AT THE END OF RECEPTION
+  // An expiry waits for the messages in reception at that cycle, and no later ones, so that a
+  // steady stream never keeps the half open. Completion after the expiry still counts as a time-out.
+  assign reception_hold = expiry_seen_q ? (messages_left_q != 3'd0) : (messages_open != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      expiry_seen_q <= 1'b0;
+    else if (start)
+      expiry_seen_q <= 1'b0;
+    else if (filling && expired_q)
+      expiry_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      expired_first_q <= 1'b0;
+    else if (start)
+      expired_first_q <= 1'b0;
+    else if (filling && expired_q && !expiry_seen_q)
+      expired_first_q <= !complete_all;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      messages_left_q <= '0;
+    else if (filling && expired_q && !expiry_seen_q)
+      messages_left_q <= messages_open - {2'd0, message_done};
+    else if (message_done && (messages_left_q != 3'd0))
+      messages_left_q <= messages_left_q - 3'd1;
   end
 
   // PER-LAYER POSITION AND RUN LIST

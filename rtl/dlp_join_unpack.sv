@@ -1,4 +1,4 @@
-// Unpacks U-plane payload beats into 8-bit RE slots, one RE per cycle.
+// Unpacks U-plane payload beats into 8-bit RE slots, one RE per cycle plus one cycle per beat.
 module dlp_join_unpack (
   input  logic        clk,
   input  logic        rst,

@@ -28,6 +28,8 @@ module dlp_join_writer
   input  dlp_cfg_t          cfg_slot [2],        // map, PRB range and time-out are used here
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              s_axis_tready_q,
+  input  logic [2:0]        messages_open,
+  input  logic              message_done,
 
   // JOIN-BUFFER READ PORT
   input  logic              jb_rd_en,
@@ -412,6 +414,8 @@ module dlp_join_writer
       .map_valid       (half_cfg.map_valid),
       .prb_count       (half_cfg.prb_count),
       .tready_q        (s_axis_tready_q),
+      .messages_open   (messages_open),
+      .message_done    (message_done),
       .close_hold      (close_hold),
       .timeout_hold    (timeout_hold[h]),
       .flush_pending   (flush_pending[h]),

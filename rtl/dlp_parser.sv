@@ -35,6 +35,10 @@ module dlp_parser
   output logic [5:0]     uw_section_row,
   output logic [2:0]     uw_iq_width,
 
+  // Messages in reception, for the join writer's time-out closes
+  output logic [2:0]     messages_open,
+  output logic           message_done,
+
   // Table reads of the join reader
   input  logic           st_rd_en,
   input  logic [6:0]     st_rd_addr,
@@ -104,6 +108,11 @@ module dlp_parser
   logic [1:0]   after_pop;
   logic [1:0]   occupancy_next;
   logic         ready_next;
+
+  // Reception
+  logic         port_inside;          // the last beat through the port register had no tlast
+  logic         port_first;
+  logic [2:0]   messages_q;
 
   // Message
   state_t       state;
@@ -253,6 +262,29 @@ module dlp_parser
     if (port_valid && after_pop == 2'd1) begin
       entry_data[1] <= push_data;
       entry_last[1] <= port_last;
+    end
+  end
+
+  // MESSAGES IN RECEPTION
+  // A message counts from its first beat in the port register until the parser returns to IDLE after it.
+  // Up to four are open at once: one in the port register, two in the buffer and one being parsed.
+  assign port_first = port_valid && !port_inside;
+  assign message_done = state != IDLE && state_next == IDLE;
+  assign messages_open = messages_q + {2'd0, port_first};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_inside <= 1'b0;
+    end else if (port_valid) begin
+      port_inside <= !port_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      messages_q <= '0;
+    end else if (port_first || message_done) begin
+      messages_q <= messages_open - {2'd0, message_done};
     end
   end
 
@@ -854,5 +886,6 @@ module dlp_parser
 
   // CHECKS
   beat_buffer_room: assert property (@(posedge clk) disable iff (rst) !(port_valid && after_pop == 2'd2));
+  messages_bound: assert property (@(posedge clk) disable iff (rst) messages_open <= 3'd4 && !(message_done && messages_q == 3'd0));
 
 endmodule

@@ -65,8 +65,9 @@ module dlp_ring_node
   logic [NUM_ERRORS-1:0][7:0] errors;
 
   // INPUT STAGE
-  // No reset here: a packet that starts in the first cycle after the reset pin is released is sampled
-  // while the synchronized reset is still asserted, and must not be lost.
+  // No reset here, so that a packet whose first byte is sampled at the second edge after the reset pin
+  // rises is taken, with the valid sampled at the first edge as its previous cycle. A packet whose first
+  // byte is sampled at the first edge is ignored, because the synchronized reset still clears the framing.
   always_ff @(posedge clk) begin
     in_data_q <= ring_in_data;
     in_valid_q <= ring_in_valid;
