@@ -7,15 +7,15 @@ set idle_limit 15.0
 set partial_limit 50.0
 set minimum_annotated 99.0
 
-# TYPICAL LIBRARIES
-# Power is quoted at TT 0.7 V 25 C, the corner of the sign-off command's own power figure.
-# The SRAM views are typical only.
+# SLOW LIBRARIES
+# The ratios are targets at SS 0.63 V 100 C, where leakage is highest. The SRAM views are
+# typical only, and the macros are left out of the ratios.
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro {fakeram7_128x64 fakeram7_64x256 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$macro.lib
@@ -79,13 +79,13 @@ foreach run {full partial idle} {
   set power($run) [lindex $cells 3]
 
   sta::redirect_file_begin $work/${run}_power.rpt
-  puts "run $run, database $::env(DLP_DB), parasitics $parasitics"
+  puts "run $run at SS 0.63 V 100 C, database $::env(DLP_DB), parasitics $parasitics"
   puts [format "annotated pins %d of %d (%.2f%%)" $annotated [expr {$annotated + $missing}] $share]
   report_power
   report_power -instances $macros
   sta::redirect_file_end
 
-  puts [format "power %-8s standard cells %.4f mW (internal %.4f, switching %.4f, leakage %.4f), macros %.4f mW, %.2f%% of pins annotated" \
+  puts [format "power %-8s standard cells at SS %.4f mW (internal %.4f, switching %.4f, leakage %.4f), macros %.4f mW, %.2f%% of pins annotated" \
     $run [expr {1e3 * [lindex $cells 3]}] [expr {1e3 * [lindex $cells 0]}] [expr {1e3 * [lindex $cells 1]}] \
     [expr {1e3 * [lindex $cells 2]}] [expr {1e3 * [lindex $macro 3]}] $share]
   if {$share < $minimum_annotated} {

@@ -26,15 +26,15 @@ foreach run $runs {
   }
 }
 
-# TYPICAL LIBRARIES
-# Power is quoted at TT 0.7 V 25 C, the corner of the power check and of the sign-off command's
-# power figure. The SRAM views are typical only.
+# SLOW LIBRARIES
+# Power is quoted at SS 0.63 V 100 C, the corner of the power targets and of the power check.
+# The SRAM views are typical only.
 foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro {fakeram7_128x64 fakeram7_64x256 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$macro.lib
@@ -346,7 +346,7 @@ foreach run $runs {
 
   set file $reports/$run.rpt
   set channel [open $file w]
-  puts $channel "Power of the $run run in mW at TT 0.7 V 25 C"
+  puts $channel "Power of the $run run in mW at SS 0.63 V 100 C"
   puts $channel "database $::env(DLP_DB)"
   puts $channel "parasitics $::env(DLP_SPEF)"
   puts $channel "activity $work/$run.saif"
@@ -399,7 +399,7 @@ foreach run $runs {
 # Standard-cell power of each class and unit in the three runs, and its share of full load.
 set file $reports/summary.rpt
 set channel [open $file w]
-puts $channel "Standard-cell power in mW at TT 0.7 V 25 C, SRAM macros apart"
+puts $channel "Standard-cell power in mW at SS 0.63 V 100 C, SRAM macros apart"
 puts $channel "database $::env(DLP_DB)\n"
 puts $channel [format "  %-28s %9s %9s %9s %9s %9s" "" full partial idle partial% idle%]
 foreach {heading source keys} [list class classes {"free-running clock buffers" "root clock gates" "gated clock buffers" "leaf clock gates" registers combinational "standard cells"} \
