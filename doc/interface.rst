@@ -127,7 +127,8 @@ Deframer stream
 
 Each eCPRI message is one AXI4-Stream packet ending with ``tlast``. The deframer starts every
 message on a beat and also starts every O-RAN section header and every section extension on a beat,
-padding with zeros. Bytes beyond ``tkeep`` are ignored. Multi-byte fields are big-endian.
+padding with zeros. Bytes beyond ``tkeep`` are ignored, and fields of beats 0 and 1 beyond ``tkeep``
+read as zero. Multi-byte fields are big-endian.
 
 Beat 0 of every message
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,9 +212,10 @@ An extension starts on a beat with ``ef`` in bit 7 and ``extType`` in bits 6:0 o
    * - 1
      - 10
      - Byte 2 ``bfwCompHdr`` (must be 0x81: 8-bit mantissas, block floating point), byte 3 exponent in
-       bits 3:0, bytes 4 to 35 the mantissas, antenna ``a`` I at byte ``4 + 2a`` and Q at byte ``5 + 2a``
+       bits 3:0, bytes 4 to 35 the mantissas, antenna ``a`` I at byte ``4 + 2a`` and Q at byte ``5 + 2a``.
+       Another ``extLen`` or ``bfwCompHdr`` is skipped and counted as ``MALFORMED``.
    * - 4
-     - 2
+     - any
      - Bytes 2 and 3: ``csf`` in bit 15, ``modCompScaler`` in bits 14:0 (exponent 14:11, mantissa 10:0)
    * - other
      - any
@@ -221,6 +223,8 @@ An extension starts on a beat with ``ef`` in bit 7 and ``extType`` in bits 6:0 o
 
 A section without extension 4 takes ``csf = 0`` and ``modCompScaler = 0x07FF``. A section that is
 dropped (``numPrbc`` 0, or no free row) still has its extensions read, and its weights are not loaded.
+A section whose extensions are cut by ``tlast`` is not stored. Beats after the last section of a
+C-plane message are ignored.
 
 U-plane sections
 ~~~~~~~~~~~~~~~~
@@ -266,25 +270,32 @@ closing beat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 64 18 18
 
    * - Case
-     - Cycles
+     - Cycles, four MACs
+     - Cycles, eight MACs
    * - The message completes the symbol, and no other symbol is held
      - 57 + k
+     - 41 + k
    * - Two symbols are opened one after the other in an empty block, and the time-outs of both
        expire while a one-section U-plane message of a third symbol, which finds no free half, is
        received. The older symbol holds REs of a layer short of the range's end.
      - 57 + k
+     - 41 + k
    * - As above, but every layer of the older symbol that holds REs has reached the range's end
      - 55 + k
+     - 39 + k
 
-These times hold with four MACs, when ``m_axis_tready`` stays high and no input beat arrives from the
-closing beat until the first beat has left, and when the closing beat follows the beat before it by
-at least 128 cycles, so that every earlier RE has been stored. Of the 57 + k cycles, 11 + k pass until
-the join buffer hands the symbol to the reader, 17 in the reader's preparation of its first RE, and 29
-from the join-buffer read of that RE to its first beat, of which 14 run to the output-window write of
-its first antennas. In the last case no open word is left to write, which saves two cycles.
+These times hold when ``m_axis_tready`` stays high and no input beat arrives from the closing beat
+until the first beat has left, and when the closing beat follows the beat before it by at least 128
+cycles, so that every earlier RE has been stored. The eight-MAC figures were measured with the
+testbench's ``ahead`` case on the RTL built with ``NUM_MAC = 8``.
+
+With four MACs, of the 57 + k cycles, 11 + k pass until the join buffer hands the symbol to the
+reader, 17 in the reader's preparation of its first RE, and 29 from the join-buffer read of that RE
+to its first beat, of which 14 run to the output-window write of its first antennas. In the last case
+no open word is left to write, which saves two cycles.
 
 Register ring
 -------------
@@ -312,15 +323,16 @@ Unmapped addresses read 0 and ignore writes. A packet whose ``ring_in_valid`` dr
 byte is not executed. Its bytes that have already left pass on as a packet just as short, which the next
 node discards in turn.
 
-After a ring reset the node takes a packet only when ``ring_in_valid`` was low in the cycle before its
-first byte. A low cycle during the reset counts, so a packet that starts in the first cycle after the
-release is taken, while one that was already under way at the release is ignored to its end.
+After a ring reset the node takes a packet whose first byte is sampled at the second ``ring_clk`` edge
+after ``ring_rst_n`` rises or later, when ``ring_in_valid`` was low in the cycle before that byte. A
+packet whose first byte is sampled at the first edge, or that was already under way at the release,
+is ignored to its end.
 
 Registers
 ~~~~~~~~~
 
 Writes go to the staging set. A write of 1 to ``COMMIT`` copies the staging set into the committed set,
-which the core takes as a whole.
+which the core takes as a whole. Unused bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -341,11 +353,13 @@ which the core takes as a whole.
    * - 0x02
      - ``STATUS``
      - RO
-     - Bit 0: the core has taken the committed set since the last commit
+     - Bit 0: the core has taken the committed set since the last commit. After a ring reset it
+       reads 0 until the core has taken the reset set.
    * - 0x10 to 0x13
      - ``EAXC_MAP0`` to ``3``
      - RW
-     - Bit 16 valid, bits 15:0 the eAxC of layer 0 to 3. Reset 0.
+     - Bit 16 valid, bits 15:0 the eAxC of layer 0 to 3. Reset 0. When two mapped layers have one
+       eAxC, the lower layer takes its messages.
    * - 0x14
      - ``ANT_ENABLE``
      - RW
@@ -361,7 +375,8 @@ which the core takes as a whole.
    * - 0x17
      - ``PRB_RANGE``
      - RW
-     - Bits 9:0 first PRB, bits 23:16 PRB count (0 is taken as 1, above 170 as 170). Reset 0x00890000.
+     - Bits 9:0 first PRB, bits 23:16 PRB count (0 is taken as 1, above 170 as 170). The count reads
+       back as written. The first PRB plus the count must not exceed 1,024. Reset 0x00890000.
    * - 0x18
      - ``RX_TIMEOUT``
      - RW
@@ -375,11 +390,19 @@ which the core takes as a whole.
      - RO
      - Counters 4 to 7
 
+While the core is out of reset, ``STATUS`` reads 1 within 10 ``ring_clk`` cycles after the last byte
+of a ``COMMIT`` write, counted to the address byte of the read. The handshake's round takes six ring
+cycles, and a commit in the cycle in which the crossing loads its hold register waits for the next
+round.
+
 Error counters
 ~~~~~~~~~~~~~~
 
 The counters are 8 bits wide, wrap, and are cleared by a core reset. The ring registers show a copy
-that is refreshed by every handshake, a few hundred nanoseconds old.
+that is refreshed by every handshake. While the core is out of reset, and apart from the first round
+of the handshake after a reset of either domain, the copy is at most 8 ``ring_clk`` cycles older than
+the address byte of a read. A round takes six ring cycles, and the ring side copies the counts three
+cycles after the core has taken them.
 
 .. list-table::
    :header-rows: 1
@@ -396,25 +419,33 @@ that is refreshed by every handshake, a few hundred nanoseconds old.
      - Message whose eAxC matches no mapped layer of the applicable configuration
    * - 2
      - ``MALFORMED``
-     - Message cut short by ``tlast`` (once per message), ``numPrb`` 0, ``extLen`` 0 (rest of the
-       message dropped), extension 1 with another ``bfwCompHdr`` (extension skipped), or U-plane section
-       outside the PRB range
+     - Message cut short by ``tlast`` (once per message), ``numPrb`` 0 (that section alone is
+       dropped), ``extLen`` 0 (that section and the rest of the message are dropped), extension 1
+       with another ``extLen`` or ``bfwCompHdr`` (extension skipped), or U-plane section not wholly
+       inside the PRB range
    * - 3
      - ``TABLE_FULL``
      - C-plane section or beam with no free row in its parity
    * - 4
      - ``NO_SECTION``
-     - U-plane message of a slot other than its parity's current slot, or with a section that matches
-       no section row. The rest of the message is dropped, counted once.
+     - U-plane message of a slot other than its parity's current slot, whatever its eAxC, or with a
+       section that matches no section row. The rest of the message is dropped, counted once. A
+       parity that has had no C-plane since a core reset has no current slot.
    * - 5
      - ``NO_HALF``
-     - U-plane section whose symbol has no free half, whose half is closed, or which was the last symbol read
+     - U-plane section whose symbol has no free half, whose half is closed, or whose read-out was the
+       last to end
    * - 6
      - ``ORDER``
-     - U-plane section that starts below its layer's PRB position, or a ninth section of a layer in a symbol
+     - U-plane section that starts below its layer's PRB position, or a ninth run of a layer in a
+       symbol. A section with no whole PRB received stores no run.
    * - 7
      - ``TIMEOUT``
-     - Symbol closed by the reception time-out
+     - Symbol closed by the reception time-out, also when the message in reception at the expiry
+       then completes the symbol
+
+A dropped U-plane section counts once, as the first that applies of ``NO_HALF``, ``MALFORMED`` (not
+wholly inside the PRB range) and ``ORDER``.
 
 Slots, tables and halves
 ------------------------
@@ -431,16 +462,20 @@ Section rows
 
 Beam rows
    32 per parity, allocated in arrival order by full ``beamId``. An extension 1 for a known ``beamId``
-   rewrites its row. A section records the beam row that its ``beamId`` has when the section is stored.
-   A section whose beam has no weights makes its layer inactive for the section's REs.
+   rewrites its row. Only an extension 1 allocates a beam row. A section records the beam row that its
+   ``beamId`` has when the section is stored. A section whose ``beamId`` has no row then keeps its
+   layer inactive for its REs, even if the beam is loaded later, and is not counted.
 
 Symbol halves
-   A U-plane section for a new symbol opens a free half. A half closes when every mapped layer has
-   received up to the last PRB of the range, or when the time-out, counted only while
-   ``s_axis_tready`` is high, expires from its opening. Runs are stored when a section's payload ends,
-   with the whole PRBs received. A section cut short by ``tlast`` keeps the whole PRBs of the beats
-   that arrived (bytes past ``tkeep`` read as zero), and its layer's PRB position still moves to the
-   section's declared end.
+   A U-plane section for a new symbol opens a free half when its section row is found and ``numPrbu``
+   is not 0, also when it lies outside the PRB range. A half closes when every mapped layer has
+   received up to the last PRB of the range, or when its time-out expires. The time-out expires
+   ``RX_TIMEOUT`` x 16 cycles with ``s_axis_tready`` high after the transfer of the section header
+   that opened the half, to within one unit. A half is free again once the reader has read its last
+   RE from the join buffer, before the symbol's last beat leaves and at most 128 REs ahead of it.
+   Runs are stored when a section's payload ends, with the whole PRBs received. A section cut short
+   by ``tlast`` keeps the whole PRBs of the beats that arrived (bytes past ``tkeep`` read as zero),
+   and its layer's PRB position still moves to the section's declared end.
 
 Antenna enables and gain shifts
    A symbol takes them from its slot's copy when its first RE is read out.
@@ -477,7 +512,9 @@ Resets
 ------
 
 A core reset alone clears every core table, half, window slot and counter; messages and REs in flight
-are lost. ``s_axis_tready`` stays low until the core holds a set from the ring again. The parser
+are lost. ``s_axis_tready`` stays low until the core holds a set from the ring again. After a core
+reset that follows a commit, the core may first take the set of the handshake already under way, and
+takes the committed set with the next one. ``STATUS`` reads 1 only after that. The parser
 starts idle and takes the next beat as beat 0 of a new message. The rest of a message cut by the
 reset is therefore judged by the rules of beats 0 and 1 like any other message. Unless its first two
 beats happen to meet them, it is dropped and counted once as ``UNKNOWN_MSG``. A ring reset

@@ -113,8 +113,10 @@ to 3, so one expanded symbol is broadcast to all MACs in a cycle.
      - 76.8 M RE/s, 1.67 times the 46.0 M RE/s of half a carrier
    * - Input at full load (four layers, 256QAM)
      - 6,576 bytes per symbol, 1.9% of the stream's capacity
-   * - Unpacking at one RE per cycle
-     - 6,576 cycles per symbol
+   * - Unpacking at one RE per cycle plus one cycle per payload beat (eight REs in nine cycles at
+       256QAM), with eight cycles per section for the header checks and the run append
+     - 2,295 cycles for a section of 170 PRBs (2,040 REs in 255 beats). 7,530 to 7,600 cycles for a
+       symbol at full load in 16 to 24 sections, 17% of the symbol period
 
 ``NUM_MAC`` accepts 4 and 8 only, and elaboration fails for other values. With five to seven MACs a
 group's results straddle the output window's four-antenna words, which the macros cannot merge because
