@@ -54,6 +54,8 @@ FIRST_BEAT_CYCLES = 57        # from the closing beat, plus one for each RE that
 FIRST_BEAT_CYCLES_FLUSHED = 55  # the same for a timed-out symbol with no open word left to write
 CLOSING_PAUSE = 200           # idle cycles before a closing beat, above the specification's 128
 FIRST_BEAT_WAIT = 200         # idle cycles after a closing beat, until the first beat has left
+EXPIRY_DELAY = 12             # measured, from 16 * RX_TIMEOUT after an opening header to expiry
+STREAM_MESSAGES = 40          # back-to-back messages after a held time-out
 
 
 # MESSAGE ENCODER
@@ -246,15 +248,16 @@ class Stim:
         if modelled:
             self.model.step(word)
 
-    def send(self, message, gaps=None, modelled=True, first=0, stop=None):
+    def send(self, message, gaps=None, modelled=True, first=0, stop=None, model_gaps=True):
         """With modelled False the model never sees the message, and the case must make its
-        effect on the outputs the same as the model's. first and stop send part of the beats."""
+        effect on the outputs the same as the model's. With model_gaps False the model sees the
+        message without its input gaps. first and stop send part of the beats."""
         count = len(message.beats)
         stop = count if stop is None else stop
         for index in range(first, stop):
             data = message.beats[index]
             if gaps and index and gaps.get(index):
-                self.add((dm.OP_GAP << 120) | gaps[index], modelled)
+                self.add((dm.OP_GAP << 120) | gaps[index], modelled and model_gaps)
             last = index == count - 1
             keep = message.last_keep if last else 0xFF
             tdata = int.from_bytes(bytes(data), "little")
@@ -753,7 +756,8 @@ def case_ahead():
     first_beats(stim, rng)
     timeouts_behind_dropped_message(stim, rng, (0, 5, 1), older_prbs=2)
     timeouts_behind_dropped_message(stim, rng, (0, 6, 0), older_prbs=4)
-    stim.read_errors({"NO_HALF": 4, "TIMEOUT": 5})
+    timeouts_in_reception(stim, rng)
+    stim.read_errors({"UNKNOWN_EAXC": 41, "NO_HALF": 6, "TIMEOUT": 11})
     stim.end()
     return stim
 
@@ -825,6 +829,134 @@ def timeouts_behind_dropped_message(stim, rng, slot_key, older_prbs):
     stim.wait_out()
 
 
+def beat_offset(gaps, beat):
+    """Cycles from the transfer of a message's beat 0 to that of the given beat."""
+    return sum(gaps[index] + 2 if gaps.get(index) else 1 for index in range(1, beat + 1))
+
+
+def expiry_gap(timeout, opening, message, gaps, beat):
+    """Idle cycles from the last beat of the opening message to beat 0 of the next message, so
+    that the time-out of the half opened by the opening message's section header (its beat 2)
+    expires halfway through the input gap before the given beat of the next message.
+    """
+    header_to_last = len(opening.beats) - 3
+    expiry = 16 * timeout + EXPIRY_DELAY - header_to_last
+    return expiry - 2 - beat_offset(gaps, beat - 1) - (gaps[beat] + 2) // 2
+
+
+def hold_idle(stim, cycles):
+    """Idle input that the model does not see."""
+    stim.add((dm.OP_GAP << 120) | cycles, modelled=False)
+
+
+def timeouts_in_reception(stim, rng):
+    """Time-outs that expire while a message is being received. Each symbol closes at the end of
+    that message, and where the interface specification fixes the time, its first beat is timed
+    from that message's last beat.
+
+    The model places a time-out only in a long idle stretch, so it sees these messages without
+    their input gaps and without the idle time before them. Where the message completes the
+    symbol, the model closes it by completion and is told of the TIMEOUT.
+    """
+    timeout = 150
+    beams = {beam: (5, random_mantissas(rng)) for beam in range(1, 4)}
+
+    # Layer 1's message has 60 idle cycles before every beat. The time-out expires 93 cycles
+    # after its beat 0, before its section header, and then in the next symbol after the
+    # header, before the payload.
+    first = 20
+    stim.configure([EAXC[0], EAXC[1], None, None], prb_first=first, prb_count=1,
+                   timeout=timeout)
+    stim.ring_read(dm.REG_STATUS, 1)
+    slot = Slot(0, 7, 0, rng)
+    stim.send(slot.control(EAXC[0], 4, [CSection(1, first, 1, 1, beams[1],
+                                                 random_modulation(rng))]))
+    stim.send(slot.control(EAXC[1], 2, [CSection(2, first, 1, 2, beams[2],
+                                                 random_modulation(rng))]))
+    for symbol, beat in ((0, 2), (1, 3)):
+        opening = slot.data(EAXC[0], symbol, [slot.section(EAXC[0], 1, first, 1)])
+        stim.send(opening)
+        section = slot.section(EAXC[1], 2, first, 1)
+        message = slot.data(EAXC[1], symbol, [section])
+        gaps = {index: 60 for index in range(1, len(message.beats))}
+        stim.first_beat(FIRST_BEAT_CYCLES + closing_res(section))
+        hold_idle(stim, expiry_gap(timeout, opening, message, gaps, beat))
+        stim.send(message, gaps, model_gaps=False)
+        stim.model.count(dm.TIMEOUT)
+        stim.wait(FIRST_BEAT_WAIT)
+        stim.wait_out()
+
+    # a range of two PRBs in a second slot
+    stim.configure([EAXC[0], EAXC[1], None, None], prb_first=first, prb_count=2,
+                   timeout=timeout)
+    slot = Slot(0, 7, 1, rng)
+    stim.send(slot.control(EAXC[0], 4, [CSection(1, first, 2, 1, beams[1],
+                                                 random_modulation(rng))]))
+    stim.send(slot.control(EAXC[1], 2, [
+        CSection(2, first, 1, 2, beams[2], random_modulation(rng)),
+        CSection(3, first + 1, 1, 3, beams[3], random_modulation(rng))]))
+
+    def opened(symbol, prbs):
+        message = slot.data(EAXC[0], symbol, [slot.section(EAXC[0], 1, first, prbs)])
+        stim.send(message)
+        return message
+
+    def received_late(opening, message, gaps, beat):
+        hold_idle(stim, expiry_gap(timeout, opening, message, gaps, beat))
+        stim.send(message, gaps, model_gaps=False)
+
+    # The interface specification gives no first-beat time for a symbol closed at the end of a
+    # C-plane message or of a dropped message. Here the C-plane message rewrites the section row
+    # and the beam of layer 0 after the expiry, and the symbol, read only after its close, must
+    # show the new scaler and weights.
+    opening = opened(0, 1)
+    rewrite = slot.control(EAXC[0], 4, [CSection(1, first, 2, 1, (4, random_mantissas(rng)),
+                                                 random_modulation(rng))])
+    gaps = {index: 60 for index in range(1, len(rewrite.beats))}
+    received_late(opening, rewrite, gaps, 2)
+    stim.gap(16 * timeout + dm.TIMEOUT_MARGIN + 100)
+    stim.wait_out()
+
+    # message with an unmapped eAxC, then at once a section of the symbol, which finds its half
+    # closed and which the model does not see
+    opening = opened(1, 2)
+    unmapped = data_message(0x0077, slot.key, 1, [USection(2, first, 1, 2, [])])
+    received_late(opening, unmapped, {1: 60, 2: 60}, 2)
+    stim.send(slot.data(EAXC[1], 1, [slot.section(EAXC[1], 2, first, 1)]), modelled=False)
+    stim.model.count(dm.NO_HALF)
+    stim.gap(16 * timeout + dm.TIMEOUT_MARGIN + 100)
+    stim.wait_out()
+
+    # between the two sections of layer 1's message, which then completes the symbol
+    opening = opened(2, 2)
+    last = slot.section(EAXC[1], 3, first + 1, 1)
+    message = slot.data(EAXC[1], 2, [slot.section(EAXC[1], 2, first, 1), last])
+    gaps = {4: 120, 5: CLOSING_PAUSE}
+    stim.first_beat(FIRST_BEAT_CYCLES + closing_res(last))
+    received_late(opening, message, gaps, 4)
+    stim.model.count(dm.TIMEOUT)
+    stim.wait(FIRST_BEAT_WAIT)
+    stim.wait_out()
+
+    # The hold ends with the message in reception at the expiry: unmapped messages follow it
+    # back to back for longer than the time-out, and a section of the symbol after them finds
+    # its half closed. The model closes the half in an idle stretch of its own.
+    opening = opened(3, 1)
+    message = slot.data(EAXC[1], 3, [slot.section(EAXC[1], 2, first, 1),
+                                     slot.section(EAXC[1], 3, first + 1, 1)])
+    gaps = {4: 120}
+    received_late(opening, message, gaps, 4)
+    stim.model.step((dm.OP_WAIT_CYCLES << 120) | (16 * timeout + dm.TIMEOUT_MARGIN))
+    stream = data_message(0x0077, slot.key, 3, [USection(2, first, 2, 4,
+                                                          random_codes(rng, 4, 2))])
+    stream_gaps = {index: 20 for index in range(1, len(stream.beats))}
+    for _ in range(STREAM_MESSAGES):
+        stim.send(stream, stream_gaps, model_gaps=False)
+    stim.send(slot.data(EAXC[0], 3, [slot.section(EAXC[0], 1, first + 1, 1)]))
+    stim.gap(16 * timeout + dm.TIMEOUT_MARGIN + 100)
+    stim.wait_out()
+
+
 def standard_layouts(stim, slot, rng, beams, prb_count, widths=(4, 3, 2, 4)):
     split = prb_count // 3
     loaded = set()
@@ -840,6 +972,14 @@ def standard_layouts(stim, slot, rng, beams, prb_count, widths=(4, 3, 2, 4)):
 
 def bad_revision(slot, symbol):
     return data_message(EAXC[0], slot, symbol, [], revision=2)
+
+
+# CONFIGURATION HANDSHAKE
+HANDSHAKE_ROUND = 150         # clk cycles, about six ring_clk cycles
+HANDSHAKE_STEP = 6
+HANDSHAKE_SETTLE = 300        # clk cycles for a count to reach the counter hold
+SHORT_RESET = 4
+WINDOW_OFFSET = 42            # sweep offset whose release lands in the copy window
 
 
 def case_resets():
@@ -1017,6 +1157,23 @@ def case_resets():
     send_symbol(stim, slot_i, layouts, 0)
     stim.wait_out()
     stim.read_errors({})
+
+    # Short core resets at offsets spread over one round of the configuration handshake, each
+    # with a count in the counter hold, so that some release falls while the ring side sees the
+    # acknowledge and may copy the hold
+    for offset in range(0, HANDSHAKE_ROUND, HANDSHAKE_STEP):
+        stim.send(bad_revision(slot_i.key, 1))
+        stim.wait(HANDSHAKE_SETTLE + offset)
+        stim.core_reset(SHORT_RESET)
+
+        # This release was measured to fall in the copy window. The ring's copy at the end of
+        # that window, read before the next handshake refreshes it, still holds the count from
+        # before the reset. The model allows no ERRORS read inside its settle time.
+        if offset == WINDOW_OFFSET:
+            stim.add((dm.OP_RING_READ << 120) | (FULL_MASK << 64) | (dm.REG_ERRORS_0 << 32) | 1,
+                     modelled=False)
+    stim.send(bad_revision(slot_i.key, 1))
+    stim.read_errors({"UNKNOWN_MSG": 1})
     stim.end()
     return stim
 
