@@ -10,7 +10,8 @@ $(DLP_STAMPS)/spares.sha1: FORCE $(DLP_BUILD)/4_2_scan.odb $(DLP_COMMON) $(DLP_F
 $(DLP_STAMPS)/cts.sha1: FORCE $(DLP_BUILD)/4_3_spares.odb $(DLP_STAGE) $(DLP_FLOW)/cts.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
-$(DLP_STAMPS)/cts_repair.sha1: FORCE $(DLP_BUILD)/5_1_tree.odb $(DLP_STAGE) $(DLP_FLOW)/cts_repair.tcl $(DLP_SDC)
+$(DLP_STAMPS)/cts_repair.sha1: FORCE $(DLP_BUILD)/5_1_tree.odb $(DLP_STAGE) $(DLP_FLOW)/cts_repair.tcl \
+    $(DLP_FLOW)/leakage.tcl $(DLP_SDC)
 	$(call dlp_stamp,$(DLP_OPENROAD))
 
 $(DLP_STAMPS)/route.sha1: FORCE $(DLP_BUILD)/5_cts.odb $(DLP_STAGE) $(DLP_FLOW)/route.tcl $(DLP_FLOW)/decap.tcl \

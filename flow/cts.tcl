@@ -117,27 +117,29 @@ puts "cts: [llength $port_regs] port registers and [dict size $port_gates] gates
 
 # CLOCK GATES
 # Synthesis and the RTL's root gates give RVT clock gates, which slow down far more from the
-# fast to the slow corner than the SLVT tree buffers: after the fifth pass's tree the free
-# port branch, balanced at SS with SLVT delay buffers, reached its registers 132 ps after the
+# fast to the slow corner than LVT or SLVT tree buffers: after the fifth pass's tree the free
+# port branch, balanced at SS with delay buffers, reached its registers 132 ps after the
 # mean arrival at FF (m_axis_tready into departed, hold -87.9 ps), where sign-off allows 5% of
-# the period. Every clock gate takes its SLVT twin before the tree is built, so that gated and
-# free branches scale alike between corners.
+# the period. Every clock gate takes the tree's threshold voltage before the tree is built, so
+# that gated and free branches scale alike between corners. The tree is LVT: at SS 100 C an
+# SLVT tree leaked 1.15 mW, more than half of the design's standard-cell leakage.
+set clock_vt L
 set swapped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
+    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_$clock_vt]
     incr swapped
   }
 }
-puts "cts: $swapped clock gates swapped to ICGx1_ASAP7_75t_SL"
+puts "cts: $swapped clock gates swapped to ICGx1_ASAP7_75t_$clock_vt"
 
 # TREE
-# SLVT buffers and clusters of up to 30 sinks within 60 um keep the insertion delay short,
-# because the root gates see their enables against the clock before the gate.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Clusters of up to 30 sinks within 60 um keep the insertion delay short, because the root
+# gates see their enables against the clock before the gate.
+set clock_buffers [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt]
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL
+  -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_$clock_vt
 
 # DELAY BUFFERS
 # The builder balances the shallow branches against the gated ones with chains of its root
@@ -147,7 +149,7 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
 # TT, so every link but the last takes a BUFx4. A BUFx2 would save a little more, but it is
 # some 3 ps faster per link, and on a trial the port registers' branch fell up to 45 ps behind
 # the mean arrival.
-set link_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set link_master [$db findMaster BUFx4_ASAP7_75t_$clock_vt]
 set links 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
@@ -164,7 +166,7 @@ foreach inst [$block getInsts] {
     incr links
   }
 }
-puts "cts: $links inner delay buffer links swapped to BUFx4_ASAP7_75t_SL"
+puts "cts: $links inner delay buffer links swapped to BUFx4_ASAP7_75t_$clock_vt"
 detailed_placement
 
 # WIDE LEAVES
@@ -269,7 +271,8 @@ set segments [expr {1 << $trunk_levels}]
 set segment_width [expr {double($edge_x1 - $edge_x0 + 1) / $segments}]
 set leaf_y [expr {$edge_y + round(2.5 * $dbu)}]
 set trunk_y [expr {$edge_y + round(5.0 * $dbu)}]
-set trunk_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set trunk_masters [list BUFx12_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt \
+  BUFx8_ASAP7_75t_$clock_vt]
 
 proc port_cell {master name x y input output} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -328,7 +331,7 @@ foreach key [lsort -index 0 -integer [dict keys $segment_regs]] {
     set output [clock_net port_clock_leaf_net_${segment}_$port_leaves]
   }
   if {$source eq "free"} {
-    lappend port_cells [port_cell BUFx4_ASAP7_75t_SL port_clock_leaf_${segment}_$port_leaves \
+    lappend port_cells [port_cell BUFx4_ASAP7_75t_$clock_vt port_clock_leaf_${segment}_$port_leaves \
       $x $leaf_y $input $output]
   } else {
     set gate [dict get $port_gates $source]
@@ -366,7 +369,7 @@ foreach name $inner_regs {
   lassign [[$block findInst $name] getLocation] x y
   set segment [expr {max(0, min($segments - 1, int(($x - $edge_x0) / $segment_width)))}]
   set output [clock_net port_clock_inner_net_$port_leaves]
-  set leaf [port_cell BUFx4_ASAP7_75t_SL port_clock_inner_$port_leaves $x $y \
+  set leaf [port_cell BUFx4_ASAP7_75t_$clock_vt port_clock_inner_$port_leaves $x $y \
     [lindex $last_level [expr {$segment / 2}]] $output]
   [[$block findInst $name] findITerm CLK] connect $output
   lappend port_cells $leaf
@@ -376,7 +379,7 @@ foreach name $inner_regs {
 
 # The root stands at the edge's middle and hangs first on the clock port's net; its place on
 # the tree is chosen once timing sees the tree.
-set port_root [port_cell BUFx12_ASAP7_75t_SL port_clock_root \
+set port_root [port_cell BUFx12_ASAP7_75t_$clock_vt port_clock_root \
   [expr {($edge_x0 + $edge_x1) / 2.0}] $trunk_y [$block findNet clk] $port_root_net]
 set port_cells [linsert $port_cells 0 $port_root]
 foreach gate [dict values $port_gates] {
@@ -589,8 +592,8 @@ puts "cts: [$gates_flop getName] clocked beside [$nearest getName]"
 # placed at the middle of the pins that are over, and takes them. The port branch keeps its
 # cells, since its leaves are sized for its arrivals and for this limit.
 set clock_slew_limit 52.0
-set clock_buffer_steps {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
-  BUFx16f_ASAP7_75t_SL}
+set clock_buffer_steps [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt \
+  BUFx12_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt]
 set port_branch_cells [dict create]
 foreach inst $port_cells {
   dict set port_branch_cells [$inst getName] 1
@@ -710,8 +713,8 @@ proc port_offsets {registers} {
 estimate_parasitics -placement
 set means [pin_arrivals port_clock_root/A]
 set leaf_sizes [dict create \
-  BUF {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
-  ICG {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}]
+  BUF [lmap size {x2 x3 x4 x6f} { string cat BUF $size _ASAP7_75t_$clock_vt }] \
+  ICG [lmap size {x1 x2 x3 x4} { string cat ICG $size _ASAP7_75t_$clock_vt }]]
 set leaf_options [dict create]
 foreach inst $port_cells {
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG" : "BUF"}]
@@ -974,7 +977,7 @@ foreach entry $sram_clocks {
 
   # The buffer stands just outside the pin edge and is legalized with the rest.
   set step [expr {round(3.0 * $dbu)}]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$clock_vt] sram_clock_buffer_$index]
   $buffer setLocation [expr {[$macro getOrient] eq "MY" ? $pin_x + $step : $pin_x - $step}] $pin_y
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block sram_clock_$index]

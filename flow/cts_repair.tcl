@@ -16,6 +16,8 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -repair_tns 100 -verbose
 read_sdc $::env(DLP_ROOT)/flow/dlp_func.sdc
 repair_timing -setup -setup_margin 10 -repair_tns 100
+source $::env(DLP_ROOT)/flow/leakage.tcl
+timing_summary leakage
 detailed_placement
 check_placement -verbose
 write_db $build/5_cts.odb
