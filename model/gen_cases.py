@@ -56,6 +56,7 @@ CLOSING_PAUSE = 200           # idle cycles before a closing beat, above the spe
 FIRST_BEAT_WAIT = 200         # idle cycles after a closing beat, until the first beat has left
 EXPIRY_DELAY = 12             # measured, from 16 * RX_TIMEOUT after an opening header to expiry
 STREAM_MESSAGES = 40          # back-to-back messages after a held time-out
+HALF_ONE_HOLD = 1006          # measured, places an expiry in the two cycles with two messages open
 
 
 # MESSAGE ENCODER
@@ -757,7 +758,8 @@ def case_ahead():
     timeouts_behind_dropped_message(stim, rng, (0, 5, 1), older_prbs=2)
     timeouts_behind_dropped_message(stim, rng, (0, 6, 0), older_prbs=4)
     timeouts_in_reception(stim, rng)
-    stim.read_errors({"UNKNOWN_EAXC": 41, "NO_HALF": 6, "TIMEOUT": 11})
+    timeout_behind_two_messages(stim, rng)
+    stim.read_errors({"UNKNOWN_EAXC": 41, "NO_HALF": 6, "TIMEOUT": 12})
     stim.end()
     return stim
 
@@ -954,6 +956,41 @@ def timeouts_in_reception(stim, rng):
         stim.send(stream, stream_gaps, model_gaps=False)
     stim.send(slot.data(EAXC[0], 3, [slot.section(EAXC[0], 1, first + 1, 1)]))
     stim.gap(16 * timeout + dm.TIMEOUT_MARGIN + 100)
+    stim.wait_out()
+
+
+def timeout_behind_two_messages(stim, rng, hold=HALF_ONE_HOLD):
+    """A symbol in the second half times out while two messages are in reception, the second
+    one's first beat taken before the parser has finished the first. The first is a C-plane
+    message and the second completes the symbol, which closes at its end and keeps its sections.
+
+    The first symbol completes at once and is still being read out when the second opens, so
+    the second takes half 1. The model sees the second symbol's messages without the idle time
+    before them, closes it by completion and is told of the TIMEOUT.
+    """
+    timeout = 64
+    prb_count = 8
+    stim.configure([EAXC[0], EAXC[1], None, None], prb_count=prb_count, timeout=timeout)
+    slot = Slot(0, 8, 0, rng)
+    beams = {beam: (5, random_mantissas(rng)) for beam in range(1, 4)}
+    loaded = set()
+    layouts = [(EAXC[0], [(1, 0, prb_count, 4, 1, random_modulation(rng))]),
+               (EAXC[1], [(2, 0, prb_count // 2, 4, 2, random_modulation(rng)),
+                          (3, prb_count // 2, prb_count // 2, 4, 3, random_modulation(rng))])]
+    for eaxc, layout in layouts:
+        send_control(stim, slot, eaxc, layout, beams, loaded)
+    send_symbol(stim, slot, layouts, 0)
+
+    # The expiry falls while the tail of a C-plane message with unused rows is parsed and the
+    # next beat 0 waits.
+    stim.send(layer_layout(slot, EAXC[0], [(1, 0, prb_count)], 1))
+    hold_idle(stim, hold)
+    rows = [CSection(section_id, 0, prb_count, 1, None, random_modulation(rng))
+            for section_id in range(10, 16)]
+    stim.send(slot.control(EAXC[0], 4, rows))
+    runs = [entry[:3] for entry in layouts[1][1]]
+    stim.send(layer_layout(slot, EAXC[1], runs, 1))
+    stim.model.count(dm.TIMEOUT)
     stim.wait_out()
 
 
