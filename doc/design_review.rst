@@ -173,8 +173,8 @@ covers the finding.
        in the fifth pass).
      - moderate
      - Every clock gate takes its SLVT twin in the clock tree stage, before the tree is built
-       (commit 7e16f32). Since release 1.3 the gates and the leaf buffers are LVT, for leakage,
-       and the levels between them SLVT.
+       (commit 7e16f32). Since release 1.3 the leaf buffers below the SLVT tree are LVT, for
+       leakage.
      - ``5_cts`` port arrival report, sign-off ``clocks``
    * - DR25
      - The plan put the write buffers on ``clk_write`` without saying where their valid bits are.

@@ -120,22 +120,22 @@ puts "cts: [llength $port_regs] port registers and [dict size $port_gates] gates
 # fast to the slow corner than LVT or SLVT tree buffers: after the fifth pass's tree the free
 # port branch, balanced at SS with delay buffers, reached its registers 132 ps after the
 # mean arrival at FF (m_axis_tready into departed, hold -87.9 ps), where sign-off allows 5% of
-# the period. Every clock gate takes its LVT twin before the tree is built, so that gated and
-# free branches scale nearly alike between corners.
-# At SS 100 C an all-SLVT tree leaked 1.15 mW, more than half of the design's standard-cell
-# leakage, and its leaf buffers half of that. An all-LVT tree put the array's free branch 63 ps
-# behind its gated leaves and cost 30 ps of setup on the accumulators. So the gates and the leaf
-# buffers are LVT and the levels between them SLVT.
+# the period. Every clock gate takes its SLVT twin before the tree is built, so that gated and
+# free branches scale alike between corners.
+# At SS 100 C the SLVT tree leaked 1.15 mW, more than half of the design's standard-cell leakage,
+# and its leaf buffers half of that, so the leaf buffers take their LVT twin once the tree
+# stands. An all-LVT tree put the array's free branch 63 ps behind its gated leaves and cost
+# 30 ps of setup on the accumulators, and LVT gates alone 15 ps.
 set clock_vt SL
 set leaf_vt L
 set swapped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_$leaf_vt]
+    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_$clock_vt]
     incr swapped
   }
 }
-puts "cts: $swapped clock gates swapped to ICGx1_ASAP7_75t_$leaf_vt"
+puts "cts: $swapped clock gates swapped to ICGx1_ASAP7_75t_$clock_vt"
 
 # TREE
 # Clusters of up to 30 sinks within 60 um keep the insertion delay short, because the root
@@ -362,7 +362,7 @@ foreach key [lsort -index 0 -integer [dict keys $segment_regs]] {
     set output [clock_net port_clock_leaf_net_${segment}_$port_leaves]
   }
   if {$source eq "free"} {
-    lappend port_cells [port_cell BUFx4_ASAP7_75t_$leaf_vt port_clock_leaf_${segment}_$port_leaves \
+    lappend port_cells [port_cell BUFx4_ASAP7_75t_$clock_vt port_clock_leaf_${segment}_$port_leaves \
       $x $leaf_y $input $output]
   } else {
     set gate [dict get $port_gates $source]
@@ -400,7 +400,7 @@ foreach name $inner_regs {
   lassign [[$block findInst $name] getLocation] x y
   set segment [expr {max(0, min($segments - 1, int(($x - $edge_x0) / $segment_width)))}]
   set output [clock_net port_clock_inner_net_$port_leaves]
-  set leaf [port_cell BUFx4_ASAP7_75t_$leaf_vt port_clock_inner_$port_leaves $x $y \
+  set leaf [port_cell BUFx4_ASAP7_75t_$clock_vt port_clock_inner_$port_leaves $x $y \
     [lindex $last_level [expr {$segment / 2}]] $output]
   [[$block findInst $name] findITerm CLK] connect $output
   lappend port_cells $leaf
@@ -744,8 +744,8 @@ proc port_offsets {registers} {
 estimate_parasitics -placement
 set means [pin_arrivals port_clock_root/A]
 set leaf_sizes [dict create \
-  BUF [lmap size {x2 x3 x4 x6f} { string cat BUF $size _ASAP7_75t_$leaf_vt }] \
-  ICG [lmap size {x1 x2 x3 x4} { string cat ICG $size _ASAP7_75t_$leaf_vt }]]
+  BUF [lmap size {x2 x3 x4 x6f} { string cat BUF $size _ASAP7_75t_$clock_vt }] \
+  ICG [lmap size {x1 x2 x3 x4} { string cat ICG $size _ASAP7_75t_$clock_vt }]]
 set leaf_options [dict create]
 foreach inst $port_cells {
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "ICG" : "BUF"}]

@@ -439,3 +439,63 @@ means the stage did not produce the figure.
      - 0
      - 10,896
      - ``base_layers.rst``
+   * - release 1.2 flow rebuilt to the tree stage, power at SS
+     - 0f551b5 in a clean build folder, ``make cts``; power check at SS with placement parasitics
+     - clock tree with repair; standard-cell power at SS: full 17.22 mW (2.27 mW leakage), idle 21.29%, partial 50.96%, both over their limits
+     - +10.1
+     - 0
+     - +7.1
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - all-LVT clock tree and leakage stage on release 1.2's spare-stage database
+     - working tree before 3adeedb (leakage passes down to 40 ps)
+     - clock tree with repair and leakage stage; leakage 1.06 -> 0.557 mW at SS, idle 11.34%, partial 44.47%, full 14.05 mW; setup and hold failing after the last two passes
+     - -10.2
+     - -69.4
+     - -15.8
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - SLVT clock tree and leakage stage on the mended RTL
+     - working tree before 3adeedb, mended RTL 3ac3c05, spare stage of the working tree
+     - clock tree with repair and leakage stage; leakage 1.95 -> 1.48 mW; idle 17.66%, partial 49.85%
+     - -4.5
+     - -14.3
+     - +13.0
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - the same with its 1,326 leaf buffers moved to LVT
+     - database of the row above, leaf buffers replaced
+     - idle 14.91%, partial 48.07%, full 15.50 mW at SS
+     - -7.9
+     - -21.5
+     - +13.6
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - release 1.3, first attempt
+     - 3adeedb from a clean build folder of a fresh clone (RTL 3ac3c05), ``make signoff``, stopped
+     - all-LVT tree: array free branch 63 ps behind its gated leaves; setup -20.5 ps after the tree's repair, -28.2 ps with 687 endpoints failing after global route; stopped in global route's repair
+     - -28.2
+     - -923.5
+     - +2.1
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - SLVT tree with LVT leaf buffers, tree stage on the mended RTL
+     - 7570029's tree stage without the LVT gates, on the first attempt's spare-stage database
+     - clock tree with repair; setup +10.1 ps after repair, 2,322 hold cells
+     - +10.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
