@@ -7,47 +7,45 @@ edge. Its register ring and clock pins are on the north edge. The chip places fo
 per carrier. The function, clocks and floorplan are in the Crewel-DLP block plan, and the ports,
 message formats and registers in the Crewel-DLP interface specification.
 
-The figures below come from the release 1.2 run: one unattended ``make signoff`` from a clean
-checkout at commit 5be83f4 (RTL 5c06172). Its build folder is called the release 1.2 build below,
-with the views in its ``views`` folder and the sign-off report in ``build/signoff/dlp``. Each
-table names the file or check that produced it.
+The figures below come from the release 1.3 run: one unattended ``make signoff`` from a clean
+checkout at commit d53a537 (RTL 3ac3c05). Its build folder is called the release 1.3 build below,
+with the views in its ``views`` folder and the sign-off report in ``build/signoff/dlp``. Each table
+names the file or check that produced it. The run's ``signoff run --record`` gave ``SIGNOFF PASS``
+and ``signoff run --release`` passed on its build folder. Of the project's own checks, every one
+passes except the idle power ratio at SS, 15.59% against 15%.
 
-The ``make signoff`` of that run gave ``SIGNOFF FAIL`` on ``faults`` alone, and two of the
-project's own checks failed, because the view read-back refused the spare flops as unclocked
-registers and the power bench could not simulate the port branch's larger clock gates or count
-the spare cells' pins. The two scripts were fixed (commits 5c7f838 and 7da28ab) and run again on
-the same build folder, as was ``signoff run --record``, which then gave ``SIGNOFF PASS``. Every
-table below is from that build; a clean ``make signoff`` on the final commit has not been run yet.
+Release 1.3 changed these things that an integrator sees, against release 1.2 (commit 5be83f4):
 
-Release 1.2 changed these things that an integrator sees, against release 1.1 (commit 0f469f0):
-
-- The 342 stream port registers have a clock branch of their own, built by the tree stage along
-  the south edge. It has 39 cells and 23 leaves: a root buffer (``port_clock_root``), 15 trunk
-  buffers (``port_clock_buffer_*``), nine leaf buffers (``port_clock_leaf_*`` and
-  ``port_clock_inner_*``), and the two gates that clock only port registers (``_102374_`` and
-  ``_101841_``) with 12 copies of them in the segments (``port_clock_gate_*``). Every port
-  register is within 13.6 ps of the mean clock arrival at SS, against 39.1 ps in release 1.1.
-- The output window's two macros and the four join macros take a copy of their unit's root gate
-  (``sram_gate_0`` and ``sram_gate_1``). On the tree stage's estimate
-  (``reports/5_cts_sram_clocks.txt``) their clock arrives within 12 ps of its target at SS, 100 ps
-  ahead of their unit's registers. In release 1.1 it was 36 to 131 ps late.
-- Clock pin slew is mended by the tree stage, before routing, and no clock net changes after
-  routing. The ECO stage found its 3,247 clock nets unchanged, and the worst clock pin slew at
-  sign-off is 46.0 ps at TT, against 47.0 ps in release 1.1.
-- The block holds 519 spare cells in 40 clusters for metal-only changes, 59.41 um2 in all, and no
-  row site is more than 28.1 um (Manhattan) from a spare flop. Their list is a new hand-off view,
-  ``views/dlp_spares.txt``. The spare gates, the tie cells and the tie nets are ``dont_touch``,
-  and a metal-only change must clear that on the spares that it uses. The spare flops are off the
-  scan chains, with SE and SI tied low. The mix is under Spare cells and decap.
-- Decap cells fill 11.95% of the core area. The kit's Liberty has no decap cell, so no power,
-  leakage or capacitance figure counts them.
-- The clock insertion delays changed, and the ``clk`` pin load fell from 15.49 to 14.22 fF at SS.
-- The order inside scan chain 4 changed. The other chains are as in release 1.1.
-- Sign-off's total power for the ``full`` run fell from 66.28 to 66.13 mW. The IR drop did not
+- A symbol half whose reception time-out expires while messages are in reception closes once those
+  messages are done, and no later message holds it open. The hold register of the configuration
+  crossing loads only at the first take of a handshake, so a core reset inside the ring's copy
+  window no longer reloads it. Both are RTL changes (3ac3c05), described in the Crewel-DLP interface
+  specification. No port or register was added.
+- The RTL change adds 15 flops, so the chains hold 13,807 flops, 873 or 874 on the ``clk`` chains
+  (release 1.2 13,792 flops, 872 or 873).
+- The leaf buffers of the clock tree, those that drive only registers, macros and leaf gates, are
+  LVT (1,279 cells). The levels above them, the clock gates and the port branch stay SLVT, as the
+  whole tree was in release 1.2.
+- After the tree's timing repair a leakage stage moves cells with setup slack above 65 ps one
+  threshold voltage up (SLVT to LVT, LVT to RVT), and takes a move back where a path drops below
+  30 ps. Clock cells and port registers keep theirs. In this build it took the standard-cell leakage
+  at SS from 1.49 to 1.05 mW on the tree stage's estimate (``logs/5_cts.log``), and left 4,658 of
+  the 72,238 standard cells SLVT, 10,098 LVT and 57,482 RVT there.
+- Power is quoted at SS 0.63 V 100 C, the corner of the specification's targets, because the power
+  check and the power reports read the SS libraries. Release 1.2 quoted TT 0.7 V 25 C (full load
+  17.69 mW, partial 43.73%, idle 8.08%), so its figures do not compare with those under Power.
+- The clock insertion delays changed. At SS the ``clk`` arcs went from 89.4 and 458.6 ps to 95.6 and
+  435.0 ps, and the ``clk`` pin load from 14.22 to 14.69 fF.
+- Sign-off's total power for the ``full`` run fell from 66.13 to 66.06 mW at TT. The IR drop did not
   change.
+- The spare cells were placed again with the new placement, the same 519 cells in 40 clusters
+  (59.41 um2), and no row site is more than 29.4 um (Manhattan) from a spare flop, against 28.1 um
+  in release 1.2. The leakage stage moved the 43 spare flops from LVT to RVT
+  (``SDFHx1_ASAP7_75t_R``), as it does any cell with setup slack to spare that is not
+  ``dont_touch``, so a metal-only change that uses one gets an RVT flop.
 
-The outline, the pins, the supply straps and the chains' ports, lengths, flops and ends did not
-change.
+The outline, the pins, the supply straps, the chains' ports and the spare cells' count and mix of
+functions did not change.
 
 Outline and pins
 ----------------
@@ -55,7 +53,7 @@ Outline and pins
 The outline was fixed at RTL freeze. All signal pins are 0.024 by 0.240 um rectangles on M5 at
 the die edge, in the order of the committed pin files read from west to east
 (``flow/pins_south.txt`` and ``flow/pins_north.txt``). The die and pins below are read from the
-release 1.2 build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the
+release 1.3 build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the
 rows of its ``6_final.def``.
 
 .. list-table::
@@ -133,10 +131,10 @@ Supplies and IR drop
 
 The grid ends in 21 M9 straps per rail, 1.6 um wide, running the height of the core
 (y = 1.071 to 183.069 um) at a 10.8 um pitch, VSS 2 um west of each VDD strap. These straps are
-the block's supply pins in the abstract (``views/dlp.lef`` of the release 1.2 build). The top-level
+the block's supply pins in the abstract (``views/dlp.lef`` of the release 1.3 build). The top-level
 M9 or bump grid must land on every strap.
 
-The drop is from sign-off's ``ir`` check in the release 1.2 run's sign-off
+The drop is from sign-off's ``ir`` check in the release 1.3 run's sign-off
 (``build/signoff/dlp/report.json``):
 
 .. list-table::
@@ -152,14 +150,14 @@ The drop is from sign-off's ``ir`` check in the release 1.2 run's sign-off
      - 39%
    * - VSS
      - 21 on M9
-     - 0.647% (4.53 mV)
+     - 0.646% (4.53 mV)
      - 32%
 
-The analysis is static, with ideal supplies at the straps, at the bench's full-load power
-(66.13 mW at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty
-power). The worst point on both rails is the section table's macro. Because the drops of the
-levels add, the chip's grid down to the M9 straps may take at most 1.21% on VDD and 1.35% on
-VSS. The figure rests on the assumed macro power and is an estimate.
+The analysis is static, with ideal supplies at the straps, at the bench's full-load power (66.06 mW
+at TT, of which 48.4 mW are SRAM macros counted at 3 mW each on top of their Liberty power). The
+worst point on both rails is the section table's macro. Because the drops of the levels add, the
+chip's grid down to the M9 straps may take at most 1.21% on VDD and 1.35% on VSS. The figure rests
+on the assumed macro power and is an estimate.
 
 Clocks and resets
 -----------------
@@ -197,9 +195,9 @@ constraint between ``clk`` and ``ring_clk`` beyond declaring them asynchronous.
 The block's clock trees are built. The timing models give the insertion delay from each clock pin
 to the registers, which the top-level tree should balance against. The table reads the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and the ``clk`` pin capacitance of
-``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release 1.2 build.
+``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release 1.3 build.
 
-.. list-table:: Clock insertion delay in the release 1.2 build's timing models, rise (ps)
+.. list-table:: Clock insertion delay in the release 1.3 build's timing models, rise (ps)
    :header-rows: 1
 
    * - Corner
@@ -209,28 +207,36 @@ to the registers, which the top-level tree should balance against. The table rea
      - ``ring_clk`` max
      - ``clk`` pin load (fF)
    * - SS 0.63 V 100 C
-     - 89.4
-     - 458.6
-     - 165.4
-     - 193.6
-     - 14.22
+     - 95.6
+     - 435.0
+     - 149.8
+     - 192.3
+     - 14.69
    * - TT 0.7 V 25 C
-     - 73.5
-     - 356.3
-     - 131.5
-     - 153.9
-     - 14.35
+     - 79.0
+     - 338.5
+     - 120.0
+     - 154.1
+     - 14.82
    * - FF 0.77 V 0 C
-     - 64.6
-     - 298.9
-     - 111.3
-     - 131.5
-     - 14.55
+     - 69.7
+     - 284.4
+     - 103.2
+     - 133.0
+     - 15.02
 
-The stream port registers sit on a branch of their own, balanced to the mean arrival of all
-registers. Sign-off's ``clocks`` check in the release 1.2 run puts every one of them within
-13.6 ps of that mean at SS, 11.5 ps at TT and 10.6 ps at FF. The port budgets below count from
-that mean, not from the pin.
+The stream port registers sit on a branch of their own along the south edge (39 cells, 23 leaves),
+balanced to the mean arrival of all registers. Sign-off's ``clocks`` check puts every one of them
+within 11.3 ps of that mean at SS, 7.6 ps at TT and 6.2 ps at FF, against a budget of 40.7 ps. The
+port budgets below count from that mean, not from the pin.
+
+Every SRAM macro takes its clock from a buffer of its own, hung on the tree net that brings its
+clock about 100 ps ahead of the mean arrival of its unit's registers at SS. Where the unit's root
+gate comes too late for that, the macros take a copy of the gate (``sram_gate_0`` to ``sram_gate_2``
+in this build). On the tree stage's estimate (``reports/5_cts_sram_clocks.txt``) every macro's clock
+arrives within 10.7 ps of its target at SS. Clock pin slew is mended by the tree stage, before
+routing, and no clock net changes after routing. The ECO stage found its 3,235 clock nets unchanged
+(``logs/6_2_eco.log``).
 
 Port budgets
 ------------
@@ -239,7 +245,7 @@ The specification gives the budget outside the block. The slack left is the wors
 interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views, read back by
 ``scripts/check_views.sh`` in ``make signoff``. Hold at FF is not in this table.
 
-.. list-table:: Port budgets, view read-back on the release 1.2 build
+.. list-table:: Port budgets, view read-back on the release 1.3 build
    :header-rows: 1
 
    * - Interface
@@ -248,58 +254,54 @@ interface in the functional mode at SS with 5% OCV, from the netlist and SPEF vi
      - Hold slack (ps)
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (in)
      - 330
-     - 55.1
-     - 50.4
+     - 50.3
+     - 48.4
    * - ``s_axis_tready`` (out)
      - 330
-     - 193.9
-     - 211.4
+     - 127.8
+     - 230.5
    * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` (out)
      - 410
-     - 99.9
-     - 111.2
+     - 82.3
+     - 133.3
    * - ``m_axis_tready`` (in)
      - 410
-     - 40.5
-     - 47.6
+     - 59.3
+     - 38.9
    * - ``ring_in_data``, ``ring_in_valid``
      - 9,000
-     - 10,814
-     - 15.6
+     - 10,778
+     - 31.9
    * - ``ring_out_data``, ``ring_out_valid``
      - 9,000
-     - 10,672
-     - 184.8
+     - 10,551
+     - 216.1
    * - ``scan_in`` (functional mode)
      - 330
-     - 190.6
-     - 38.5
+     - 173.3
+     - 50.1
    * - ``scan_out`` (functional mode)
      - 330
-     - 105.9
-     - 191.7
+     - 76.4
+     - 221.4
 
-Sign-off's ``slack`` check, which times the routed database rather than the views, gives every
-output of the release 1.2 run at least 99.9 ps of setup slack (``m_axis_tvalid``) and 111.2 ps of
-hold slack (``m_axis_tuser[1]``) at SS, both on the IFFT stream, against 66.6 and 136.4 ps in the
-release 1.1 run. It finds no hold miss at any corner. The worst endpoints in the functional mode
-have 15.2 ps at SS, 9.7 ps at TT and 5.5 ps at FF, and none of them is at a port, so every input
-port has at least these margins. At SS the worst path runs from the output window's macro into a
-register of the egress, so that figure is an estimate. At TT and FF it is a scan link inside the
-parser's slot configuration. ``m_axis_tuser[5:4]`` are constant zero, because ``symbolId`` never
-exceeds 13. In scan shift every port has a quarter of the 8 ns period outside the block.
+Sign-off's ``slack`` check, which times the routed database with its own extraction, gives 9.7 ps of
+setup slack at SS and hold slack of 15.6, 15.9 and 7.9 ps at SS, TT and FF in both modes. The flow's
+own timing of the final database (``logs/6_final.log``) gives the same setup and FF hold figures.
+``m_axis_tuser[5:4]`` are constant zero, because ``symbolId`` never exceeds 13. In scan shift every
+port has a quarter of the 8 ns period outside the block.
 
 Scan
 ----
 
-Every functional flop is on a chain except the seven reset synchronizer flops, as
-``make check-floorplan`` counts them in the release 1.2 run. The 43 spare flops are off the chains
-too, as the scan flush of the final netlist counts them, and their SE and SI are tied low. Clock
-gates take ``scan_en`` on their test enable, so all gates are open in shift. ``scan_en`` must be
-held low in the functional mode. No chain mixes clocks, so there are no lockup latches, and both
-clocks run at 125 MHz in shift.
+Every functional flop is on a chain except the reset synchronizer flops (``logs/4_2_scan.log`` puts
+all 13,807 scan flops on exactly one chain; ``make check-floorplan`` counts 7 reset synchronizer
+flops). The 43 spare flops are off the chains too, and their SE and SI are tied low. Clock gates
+take ``scan_en`` on their test enable, so all gates are open in shift. ``scan_en`` must be held low
+in the functional mode. No chain mixes clocks, so there are no lockup latches, and both clocks run
+at 125 MHz in shift.
 
-.. list-table:: Chains of the release 1.2 build (``reports/scan_chains.txt``)
+.. list-table:: Chains of the release 1.3 build (``reports/scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -308,37 +310,39 @@ clocks run at 125 MHz in shift.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 873 on the odd chains and chain 14, 872 on the others
+     - 874 on the odd chains and chain 14, 873 on the others
      - ``scan_in[n]`` to ``scan_out[n]``
    * - 15
      - ``ring_clk``
      - 704
      - ``scan_in[15]`` to ``scan_out[15]``
 
-The chains hold 13,792 flops. Their ports, lengths, flops and first and last flops are those of
-release 1.1. The tree stage orders each chain again by clock leaf after the tree is built, and
-the order inside chain 4 changed in 313 of its 872 places. The other fifteen chains keep release
-1.1's order. Because the scan ports carry the deframer's budget in the functional mode, the first
+The chains hold 13,807 flops. Their ports are those of release 1.2, and the ``clk`` chains are one
+flop longer each, because the RTL added 15 flops on the ``clk`` domain. The tree stage orders each
+chain again by clock leaf after the tree is built. The order inside the chains is not compared with
+release 1.2's. Because the scan ports carry the deframer's budget in the functional mode, the first
 and last flop of each chain count as port registers there. Capture at speed and the test patterns
 are outside this block's deliverables.
 
 Spare cells and decap
 ---------------------
 
-The base layers of release 1.2 are kept for later changes, which are made in metal only, from
-spare cells. Of the 40 clusters, 37 stand on a grid over the standard-cell area, and three larger
-ones stand at the middle of the parser, the ring and the egress. Every cluster holds a spare flop.
-The spares take 0.14% of the core. The counts, area and distance are from ``make check-spares``
-in the release 1.2 run, and the mix from the release 1.2 build's ``views/dlp_spares.txt``.
+The block's base layers are kept for later changes, which are made in metal only, from spare cells.
+Of the 40 clusters, 37 hold 12 cells and stand on a grid over the standard-cell area, one of them
+added where a row site was farthest from a spare flop, and three larger ones of 25 cells stand at
+the middle of the parser, the ring and the egress. Every cluster holds a spare flop. The spares take
+0.14% of the core. The counts, area and distance are from the spare stage's log
+(``logs/4_3_spares.log``), because ``make check-spares`` had not run on the release 1.3 build when
+these notes were read, and the mix is from the build's ``views/dlp_spares.txt``.
 
-.. list-table:: Spare cells of the release 1.2 build
+.. list-table:: Spare cells of the release 1.3 build
    :header-rows: 1
 
    * - Cell
      - Each grid cluster
      - Each larger cluster
      - Total
-   * - ``SDFHx1_ASAP7_75t_L``
+   * - ``SDFHx1_ASAP7_75t_R``
      - 1
      - 2
      - 43
@@ -400,10 +404,9 @@ metal-only change must clear ``dont_touch`` on the spare cells and the tie nets 
 spare flop that a change puts into use must join a scan chain in the same change.
 
 Decap goes in with the route stage, after its repair and before global routing. The route stage's
-log (``logs/6_0_global_route.log`` of the release 1.2 build) gives 31,002 cells and 4,924.0 um2,
-11.95% of the core area of 41,204.3 um2, with 13,135 of them within 1 um and one row of a clock
-driver or a multiply-accumulate cell. The netlist view lists them (``decap_*``) without
-connections.
+log (``logs/6_0_global_route.log`` of the release 1.3 build) gives 30,716 cells and 4,851.9 um2,
+11.78% of the core area of 41,204.3 um2, with 13,180 of them within 1 um and one row of a clock
+driver or a multiply-accumulate cell. The netlist view lists them (``decap_*``) without connections.
 
 Register ring
 -------------
@@ -442,56 +445,51 @@ reach its core with the next handshake.
 Power
 -----
 
-Power is computed at TT 0.7 V 25 C on the routed netlist with the flow's extraction, from the
-bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. Standard-cell figures exclude the SRAM
-macros, whose Liberty power is typical only. The figures are from the power check's script
+Power is computed at SS 0.63 V 100 C on the routed netlist with the flow's extraction, from the
+bench's ``full``, ``partial`` and ``idle`` runs at 813.8 ps. At this corner leakage is at its
+highest. Standard-cell figures exclude the SRAM macros, whose Liberty power is typical only. The figures are from the power check's script
 (``scripts/power_ratios.sh``, the script of ``make check-power``) in ``make signoff``, and the
-full reports from ``make power-reports`` in the build's ``reports/power``.
+full reports from ``make power-reports`` in the build's ``reports/power``. The spare cells' pins
+are counted as held at 0, since their inputs are tied low and their outputs open.
 
-Release 1.2's port branch adds a trunk on the free clock, which runs in every workload, and the
-spare cells add their leakage. The spare cells' pins are counted as held at 0, since their inputs
-are tied low and their outputs open.
-
-.. list-table:: Power of the bench runs, release 1.2 build
+.. list-table:: Power of the bench runs at SS, release 1.3 build
    :header-rows: 1
 
    * - Run
      - Standard cells (mW)
+     - Of which leakage (mW)
      - Of full load
      - Limit
      - SRAM macros, Liberty (mW)
    * - ``full`` (four layers, all 137 PRBs)
-     - 17.69
+     - 15.50
+     - 1.17
      - 100%
      -
      - 21.35
    * - ``partial`` (two layers on 69 of 137 PRBs)
-     - 7.74
-     - 43.73%
+     - 7.48
+     - 1.21
+     - 48.28%
      - 50%
      - 19.71
    * - ``idle`` (configured, no traffic)
-     - 1.43
-     - 8.08%
+     - 2.42
+     - 1.42
+     - 15.59%
      - 15%
      - 1.22
 
-In the ``partial`` run the array falls to 37% of its full-load power, and the registers below the
-array root gate to 33%, because the operand registers of the multiply-accumulate lanes load only
-for an active layer on an enabled antenna. The clock tree does not fall as far. Its free-running
-buffers, the port branch's trunk among them, take 0.86 mW in every run, and the branches below the
-join and output root gates keep 94% and 102% of their full-load power. The clock network (buffers
-and gates) takes 3.40 mW, 44% of the partial-load power. These shares are from
-``reports/power/summary.rpt`` of the release 1.2 build.
+The split by unit, class and clock branch is in ``reports/power/summary.rpt`` of the build.
 
-The specification's limit for the ``partial`` run is 50% of full load, 8.84 mW in the release 1.2
-build, which leaves a margin of 1.11 mW. Releases 1.1 and 1.2 hold a target of at most 45%
-(7.96 mW), and the margin under it is 0.224 mW. Clock power added in a later change raises both
-runs, so about 2.2 mW of it would reach the limit and about 0.41 mW would reach the 45% target.
+The specification's limits are 50% of full load for the ``partial`` run and 15% for the ``idle``
+run. The ``idle`` run is 0.59 points over its limit, and leakage is 59% of it. An integrator that
+budgets the block's idle power at SS must take the 2.42 mW above, not 15% of full load. The 45% target for the ``partial`` run that releases 1.1 and 1.2 held was set at TT and does
+not apply to figures at SS.
 
 The sign-off command's own total for the ``full`` run, which its ``power`` check computes from its
-own bench run, was read again. It is 66.13 mW in the release 1.2 run, against 66.28 mW in release
-1.1, with the macros at 3 mW each on top of their Liberty power.
+own bench run at TT with the macros at 3 mW each on top of their Liberty power, is 66.06 mW, of
+which 48.42 mW are macros.
 
 Views
 -----
@@ -512,7 +510,7 @@ fails when a view does not load or disagrees with the others.
      - all
      - KLayout: top cell ``dlp``, shapes on M1 to M7, a label for every port, VDD and VSS on M9
    * - ``dlp.lef``
-     - Abstract, pins and obstructions as drawn (2.6 million shapes), VDD and VSS straps on M9
+     - Abstract, pins and obstructions as drawn (2.5 million shapes), VDD and VSS straps on M9
      - all
      - OpenROAD with the kit's technology and cell LEFs
    * - ``dlp_slow.lib``, ``dlp_typical.lib``, ``dlp_fast.lib``
@@ -536,13 +534,12 @@ fails when a view does not load or disagrees with the others.
      - all
      - None, it is written by the script of ``make check-spares``
 
-On the release 1.2 build every view passes its read-back. Loaded with the netlist,
-``dlp_func.sdc`` leaves 43 register clock pins unclocked, those of the spare flops, whose clock is
-tied low; the read-back accepts unclocked pins only where every one is a spare flop's ``CLK``. The
-netlist and SPEF give 12.83 ps of setup slack at SS in the functional mode, against the flow's
-+12.8 ps in ``logs/6_final.log``, and 5,576.37 ps of setup slack and 16.66 ps of hold slack at SS in
-the shift mode. A top-level run that loads the netlist with ``dlp_func.sdc`` will report the same
-43 pins, and they need no clock.
+``make check-views`` loaded every view on the release 1.3 build and passed: the netlist with the
+SPEF gives 9.66 ps of setup slack at SS in the functional mode, 0.04 ps from the flow's 9.7 ps, and
+the Liberty views give a ``clk`` latency of 435.0, 338.5 and 284.4 ps at slow, typical and fast. The
+abstract holds 2.53 million obstruction shapes (``views/dlp.lef``). The 43 spare flops have their
+clock tied low, so a top-level run that loads the netlist with ``dlp_func.sdc`` will report their
+clock pins as unclocked, and they need no clock.
 
 The port budgets in the SDC views refer to the register nearest the mean clock arrival by
 ``-reference_pin``, so they stay valid only with this netlist.
@@ -566,9 +563,7 @@ estimates:
 The kit has no layout for the SRAM macros, so ``dlp.gds`` holds them as empty cells, and the
 macro layouts must be merged before chip DRC and LVS.
 
-The release 1.2 build's sign-off, run again after the fix of two of the project's own checks,
-gives ``SIGNOFF PASS``. Its route has no violation, DRC (the deck on 88 of the die's 437 windows)
-and LVS pass, and slew and capacitance are within the library's limits at every corner. Every port
-register is within 13.6 ps of the mean clock arrival at SS against 40.7 ps, and the worst clock pin
-slew is 46.0 ps at TT against 60 ps. Setup at SS has 12.8 ps of margin and hold at FF 5.5 ps.
-A ``make signoff`` from a clean checkout of the final commit is still to be run.
+The release 1.3 run's ``signoff run --record`` gave ``SIGNOFF PASS`` (29 passed, 5 not applicable).
+Setup has 9.7 ps of margin at SS and hold 7.9 ps at FF, the worst clock pin slew is 46.6 ps at TT
+against 60 ps, and the ECO stage's route ended at 0 violations with no clock net changed
+(``logs/6_2_eco.log``).

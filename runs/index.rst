@@ -499,3 +499,23 @@ means the stage did not produce the figure.
      - -
      - -
      - ``release_1_3.rst``
+   * - release 1.3, second attempt
+     - 7570029 from a clean build folder of a fresh clone, ``make signoff``, stopped
+     - LVT clock gates and leaf buffers under SLVT levels; setup -4.5 ps after the tree's repair on the accumulators, port registers up to 23.3 ps from the mean at SS; stopped after the tree stage
+     - -4.5
+     - -11.5
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - release 1.3 run: one unattended ``make signoff`` from a clean checkout
+     - d53a537 from a clean build folder of a fresh clone (RTL 3ac3c05), ``make signoff``
+     - every stage to GDS, views, sign-off and own checks; ``SIGNOFF PASS`` (29 passed); port registers within 11.3 ps of the mean at SS, no clock net changed in the ECO stage, SLVT 7.34%; power at SS partial 48.28%, idle 15.59% (over 15%), full 15.50 mW
+     - +9.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,022
+     - ``release_1_3.rst``

@@ -228,3 +228,65 @@ into the accumulators' carry chains, already SLVT. An SLVT tree on the same RTL 
 registers 9 ps apart. On the first attempt's spare-stage database, which the release run rebuilds
 exactly, the tree stage of d53a537 reached +10.1 ps after its repair, and its global route stage,
 run as a preview, +5.1 ps after repair.
+
+Release run
+-----------
+
+One unattended ``make signoff`` from a fresh clone of d53a537, with ``build/`` linked to an empty
+folder, from 22:03 to 00:43 (make exit 2, from the power check) UTC. The tree stage repeated the trial on the same inputs to the last
+digit (``tree slow: setup WNS -226.4``, ``cts slow: setup WNS 6.6``)::
+
+    leakage: 27340 candidate cells, standard-cell leakage 1.4088 mW at SS
+    leakage: above 65 ps, 5984 cells moved up, 180 taken back, setup WNS 6.6 ps, leakage 1.0508 mW
+    global_route slow: setup WNS -75.8 TNS -4341.3, hold WNS 2.1 TNS 0.0 (ps)
+    eco: 3235 clock nets, none changed
+    eco slow: setup WNS 9.7 TNS 0.0, hold WNS 15.6 TNS 0.0 (ps)
+    eco fast: setup WNS 173.1 TNS 0.0, hold WNS 7.9 TNS 0.0 (ps)
+    SIGNOFF PASS dlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``signoff run signoff/dlp.toml --release`` on the same build folder, started once the first had
+written its report, gave ``SIGNOFF PASS dlp: 30 passed``.
+
+Sign-off's figures: setup +9.7 ps at SS, hold +15.6, +15.9 and +7.9 ps at SS, TT and FF, port
+registers within 11.3, 7.6 and 6.2 ps of the mean at SS, TT and FF, clock pin slew 46.6 ps at TT,
+IR drop 0.79% and 0.65%, 60,365 cells at synthesis, mutants 29 of 30 and 19 of 20. The own checks
+(SLVT share 7.34%, gating share 99.21%, spares 29.4 um, four-state, scan flush of 16 chains)
+pass except the idle power ratio::
+
+    power full     standard cells at SS 15.4961 mW (internal 8.7575, switching 5.5706, leakage 1.1679)
+    power partial  standard cells at SS 7.4811 mW (internal 3.9899, switching 2.2859, leakage 1.2054)
+    power idle     standard cells at SS 2.4160 mW (internal 0.7613, switching 0.2397, leakage 1.4150)
+    FAIL power_idle_ratio: 15.59%
+    PASS power_partial_ratio: 48.28%
+
+On the tree stage's estimate the same tree measured 14.91%. Routing added about 0.1 mW of
+leakage in hold and repair cells to the idle run and left the full load at 15.50 mW, which put the idle
+ratio over the limit. The miss stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (5be83f4)
+     - Release 1.3 (d53a537)
+   * - Setup at SS
+     - +12.8 ps
+     - +9.7 ps
+   * - Hold at FF
+     - +5.5 ps
+     - +7.9 ps
+   * - Port registers from the mean at SS
+     - 13.6 ps
+     - 11.3 ps
+   * - Clock pin slew at TT
+     - 46.0 ps
+     - 46.6 ps
+   * - SLVT share
+     - 15.11%
+     - 7.34%
+   * - Full-load standard-cell power at SS
+     - 17.22 mW (tree stage)
+     - 15.50 mW
+   * - Idle and partial ratios at SS
+     - 21.29% and 50.96% (tree stage)
+     - 15.59% and 48.28%
