@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/dlp.toml
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint cases model-test bench early signoff ci clean
+.PHONY: all lint cases model-test bench early signoff signoff-frozen ci clean
 
 all: place
 
@@ -26,6 +26,7 @@ bench:
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/dlp/4_place.odb
@@ -34,9 +35,17 @@ early: place
 # Each build folder has its own sign-off folder beside it, since a run empties its folder.
 DLP_SIGNOFF_OUT = $(abspath $(DLP_BUILD)/../signoff/$(notdir $(DLP_BUILD)))
 
+# The frozen design and then its ECO, each through the command and the project's own checks.
+# Every check runs even when another fails.
+signoff:
+	status=0; \
+	$(MAKE) signoff-frozen || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
 # The whole flow to GDS and the hand-off views, then the command and the project's own checks.
-# Every check runs even when another fails. The run records its figures in runs/signoff.csv.
-signoff: final views
+# The run records its figures in runs/signoff.csv.
+signoff-frozen: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(DLP_BUILD) --out $(DLP_SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -54,4 +63,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf build/dlp build/signoff
+	rm -rf build/dlp build/dlp_eco build/signoff

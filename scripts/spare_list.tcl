@@ -1,9 +1,16 @@
 # Usage: openroad -exit scripts/spare_list.tcl from the project's root. DLP_DB may name another
 # database than build/dlp/6_final.odb, DLP_SPARE_LIST another list than
-# build/dlp/reports/spare_list.txt, and DLP_SPARE_DISTANCE another limit than 40 um.
+# build/dlp/reports/spare_list.txt, DLP_SPARE_DISTANCE another limit than 40 um, and
+# DLP_SPARES_TAKEN a file that lists the spares which a metal-only change has put to use, one a line.
 set database [expr {[info exists ::env(DLP_DB)] ? $::env(DLP_DB) : "build/dlp/6_final.odb"}]
 set list_file [expr {[info exists ::env(DLP_SPARE_LIST)] ? $::env(DLP_SPARE_LIST) : "build/dlp/reports/spare_list.txt"}]
 set maximum_distance [expr {[info exists ::env(DLP_SPARE_DISTANCE)] ? $::env(DLP_SPARE_DISTANCE) : 40.0}]
+set taken {}
+if {[info exists ::env(DLP_SPARES_TAKEN)]} {
+  set channel [open $::env(DLP_SPARES_TAKEN)]
+  set taken [split [string trim [read $channel]]]
+  close $channel
+}
 set cluster_reach 10.0
 set problems {}
 
@@ -65,10 +72,36 @@ proc tie_net_problem {net} {
   return ""
 }
 
+# A taken spare drives a net that reaches other cells, and none of its inputs is on a tie net.
+foreach name $taken {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match spare_* $name]} {
+    lappend problems "$name is listed as taken but is no spare"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend problems "$pin of a taken spare is not connected"
+    } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+      lappend problems "$pin of a taken spare drives no cell"
+    } elseif {![$iterm isOutputSignal] && [tie_net_problem $net] eq ""} {
+      lappend problems "$pin of a taken spare is still tied"
+    }
+  }
+}
+
 foreach inst [concat {*}[dict values $clusters]] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
     lappend problems "$name is [string tolower [$inst getPlacementStatus]], not fixed"
+  }
+  if {$name in $taken} {
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -117,14 +150,15 @@ dict for {cluster cells} [lsort -stride 2 -dictionary $clusters] {
     set inst [lindex $entry 1]
     lassign [centre $inst] x y
     lassign [$inst getLocation] location_x location_y
-    puts $channel [format "  %-28s %-22s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
-      [microns $location_x] [microns $location_y] [$inst getOrient]]
+    puts $channel [string trimright [format "  %-28s %-22s %8.3f %8.3f %-2s %s" [$inst getName] \
+      [[$inst getMaster] getName] [microns $location_x] [microns $location_y] [$inst getOrient] \
+      [expr {[$inst getName] in $taken ? "taken" : ""}]]]
     set offset [microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
     if {$offset > $cluster_reach} {
       lappend problems [format "%s lies %.1f um from the centre of cluster %s (at most %.1f um)" \
         [$inst getName] $offset $cluster $cluster_reach]
     }
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getName] ni $taken} {
       lappend flop_points $x $y
     }
   }
@@ -194,8 +228,8 @@ if {[llength $problems] > 20} {
   puts "spares: [expr {[llength $problems] - 20}] more problems"
 }
 set passed [expr {[llength $problems] == 0}]
-puts [format "%s spares %d clusters, %d cells, %.2f um2, %d spare flops, worst distance %.1f um (at most %.1f um), %d problems in %s, list in %s" \
-  [expr {$passed ? "PASS" : "FAIL"}] [dict size $clusters] $count $area [expr {[llength $flop_points] / 2}] \
+puts [format "%s spares %d clusters, %d cells (%d taken), %.2f um2, %d free spare flops, worst distance %.1f um (at most %.1f um), %d problems in %s, list in %s" \
+  [expr {$passed ? "PASS" : "FAIL"}] [dict size $clusters] $count [llength $taken] $area [expr {[llength $flop_points] / 2}] \
   $worst $maximum_distance [llength $problems] $database $list_file]
 if {!$passed} {
   exit 1

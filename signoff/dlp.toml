@@ -72,7 +72,7 @@ reason = "four-phase handshake levels of the configuration crossing, each into a
 [[crossing]]
 scheme = "qualified"
 from = ["config_cdc.cfg_hold[*]_reg", "config_cdc.ring_error_count[*]_reg"]
-reason = "held configuration set and error counters, taken only on the synchronized request or acknowledge edge"
+reason = "held configuration set and error counters, taken only on the synchronized request or acknowledge edge, except after a core reset that clears the acknowledge while the request is up: the core then answers one request twice and may reload the counters while the ring copies them, which the acknowledge ECO mends (signoff/dlp_eco.toml)"
 
 # PORTS BEYOND THE SPECIFICATION'S
 # The specification gives no driver for the clock and reset inputs; they take the stream ports' buffer.
