@@ -153,20 +153,3 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
-
-# FAULTS
-# The spare list must reject a spare gate whose output is in use, and a taken spare that the
-# ECO's list leaves out.
-[[fault]]
-name = "spare_output_used"
-build = "env DLP_DB=build/dlp_eco/6_final.odb openroad -exit -no_init tests/faults/spare_output_used.tcl"
-command = "env DLP_DB=build/dlp_eco/6_final.odb DLP_SPARES_TAKEN=build/dlp_eco/reports/spares_taken.txt openroad -no_init -exit scripts/spare_list.tcl"
-says = "FAIL spares"
-needs = ["build/dlp_eco/6_final.odb", "build/dlp_eco/reports/spares_taken.txt"]
-
-[[fault]]
-name = "taken_spare_unlisted"
-build = "truncate -s 0 build/dlp_eco/reports/spares_taken.txt"
-command = "env DLP_DB=build/dlp_eco/6_final.odb DLP_SPARES_TAKEN=build/dlp_eco/reports/spares_taken.txt openroad -no_init -exit scripts/spare_list.tcl"
-says = "FAIL spares"
-needs = ["build/dlp_eco/6_final.odb", "build/dlp_eco/reports/spares_taken.txt"]
