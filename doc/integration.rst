@@ -7,20 +7,40 @@ edge. Its register ring and clock pins are on the north edge. The chip places fo
 per carrier. The function, clocks and floorplan are in the Crewel-DLP block plan, and the ports,
 message formats and registers in the Crewel-DLP interface specification.
 
-The figures below come from the release 1.3 run: one unattended ``make signoff`` from a clean
-checkout at commit d53a537 (RTL 3ac3c05). Its build folder is called the release 1.3 build below,
-with the views in its ``views`` folder and the sign-off report in ``build/signoff/dlp``. Each table
-names the file or check that produced it. The run's ``signoff run --record`` gave ``SIGNOFF PASS``
-and ``signoff run --release`` passed on its build folder. Of the project's own checks, every one
-passes except the idle power ratio at SS, 15.59% against 15%.
+The figures below come from the release 1.4 run, ``make signoff-eco`` at commit 5f66387 on a copy
+of the release 1.3 run's build folder. Release 1.4 is a metal-only ECO on release 1.3's final
+database (commit d53a537, RTL 3ac3c05 with ``eco/acknowledge_rtl.patch``). The ECO's build folder,
+``build/dlp_eco``, is called the release 1.4 build below, with the views in its ``views`` folder and
+the sign-off report in ``build/signoff/dlp_eco``. Figures of the stages before the ECO, from
+placement to the post-route hold stage, come from the release 1.3 build (``build/dlp``), whose
+database the ECO kept but for its wires. Each table names the file or check that produced it. The
+run's ``signoff run --record`` gave ``SIGNOFF PASS`` and ``signoff run --release`` passed on its
+build folder. Of the project's own checks, every one passes except the idle power ratio at SS,
+15.59% against 15%.
 
-Release 1.3 changed these things that an integrator sees, against release 1.2 (commit 5be83f4):
+Release 1.4 changed these things that an integrator sees, against release 1.3:
+
+- The configuration crossing answers every request of the ring once, also across a core reset,
+  which no longer clears the acknowledge. When a core reset ends while the request that the core
+  answered is still up, the core keeps the set that it took. The counter hold is stable in every
+  ring cycle in which the ring may copy it, and the handshake keeps its round of six ring cycles.
+  This is an RTL change (``eco/acknowledge_rtl.patch``), described in the Crewel-DLP interface
+  specification. No port or register was added.
+- At power-up ``rst_n`` must stay low until ``ring_clk`` has had one rising edge in reset and
+  ``clk`` three more, as given under Clocks and resets.
+- The layout changed in metal only. Eight nets were routed again, and one spare NAND2
+  (``spare_c15_nand2_1``) was taken, which the spare list marks as taken. No cell was added,
+  removed, moved or resized, and the clock tree, the pins and the outline are release 1.3's.
+- The views were written again from the ECO's database. The timing models' clock insertion delays,
+  the pins and the supply straps are those of release 1.3. The SDC views reference another register
+  for the port budgets (under Views), which moved the port slacks in the view read-back by 2.2 ps.
+  Sign-off's hold at FF is 7.3 ps, on a deframer input, against 7.9 ps.
+
+Release 1.3 changed these things, against release 1.2 (commit 5be83f4):
 
 - A symbol half whose reception time-out expires while messages are in reception closes once those
-  messages are done, and no later message holds it open. The hold register of the configuration
-  crossing loads only at the first take of a handshake, so a core reset inside the ring's copy
-  window no longer reloads it. Both are RTL changes (3ac3c05), described in the Crewel-DLP interface
-  specification. No port or register was added.
+  messages are done, and no later message holds it open. This is an RTL change (3ac3c05),
+  described in the Crewel-DLP interface specification. No port or register was added.
 - The RTL change adds 15 flops, so the chains hold 13,807 flops, 873 or 874 on the ``clk`` chains
   (release 1.2 13,792 flops, 872 or 873).
 - The leaf buffers of the clock tree, those that drive only registers, macros and leaf gates, are
@@ -53,7 +73,7 @@ Outline and pins
 The outline was fixed at RTL freeze. All signal pins are 0.024 by 0.240 um rectangles on M5 at
 the die edge, in the order of the committed pin files read from west to east
 (``flow/pins_south.txt`` and ``flow/pins_north.txt``). The die and pins below are read from the
-release 1.3 build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the
+release 1.4 build's abstract (``views/dlp.lef``), positions as pin centres, and the core from the
 rows of its ``6_final.def``.
 
 .. list-table::
@@ -131,11 +151,11 @@ Supplies and IR drop
 
 The grid ends in 21 M9 straps per rail, 1.6 um wide, running the height of the core
 (y = 1.071 to 183.069 um) at a 10.8 um pitch, VSS 2 um west of each VDD strap. These straps are
-the block's supply pins in the abstract (``views/dlp.lef`` of the release 1.3 build). The top-level
+the block's supply pins in the abstract (``views/dlp.lef`` of the release 1.4 build). The top-level
 M9 or bump grid must land on every strap.
 
-The drop is from sign-off's ``ir`` check in the release 1.3 run's sign-off
-(``build/signoff/dlp/report.json``):
+The drop is from sign-off's ``ir`` check in the release 1.4 run's sign-off
+(``build/signoff/dlp_eco/report.json``):
 
 .. list-table::
    :header-rows: 1
@@ -188,16 +208,19 @@ Clocks and resets
 
 Either reset may be asserted alone and in any order. While a domain is in reset its ports accept
 nothing (``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` are low), and the core keeps
-``s_axis_tready`` low until it holds a configuration set from the ring. The configuration crosses
+``s_axis_tready`` low until it holds a configuration set from the ring. At power-up both resets
+must be asserted with both clocks running, and ``rst_n`` must stay low until ``ring_clk`` has had
+one rising edge in reset and ``clk`` three after it, because the crossing's acknowledge has no core
+reset and follows the ring's request. The configuration crosses
 between the clocks inside the block through a four-phase handshake, so the top level needs no
 constraint between ``clk`` and ``ring_clk`` beyond declaring them asynchronous.
 
 The block's clock trees are built. The timing models give the insertion delay from each clock pin
 to the registers, which the top-level tree should balance against. The table reads the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and the ``clk`` pin capacitance of
-``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release 1.3 build.
+``dlp_slow.lib``, ``dlp_typical.lib`` and ``dlp_fast.lib`` of the release 1.4 build.
 
-.. list-table:: Clock insertion delay in the release 1.3 build's timing models, rise (ps)
+.. list-table:: Clock insertion delay in the release 1.4 build's timing models, rise (ps)
    :header-rows: 1
 
    * - Corner
@@ -245,7 +268,7 @@ The specification gives the budget outside the block. The slack left is the wors
 interface in the functional mode at SS with 5% OCV, from the netlist and SPEF views, read back by
 ``scripts/check_views.sh`` in ``make signoff``. Hold at FF is not in this table.
 
-.. list-table:: Port budgets, view read-back on the release 1.3 build
+.. list-table:: Port budgets, view read-back on the release 1.4 build
    :header-rows: 1
 
    * - Interface
@@ -254,20 +277,20 @@ interface in the functional mode at SS with 5% OCV, from the netlist and SPEF vi
      - Hold slack (ps)
    * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` (in)
      - 330
-     - 50.3
-     - 48.4
+     - 52.5
+     - 50.5
    * - ``s_axis_tready`` (out)
      - 330
-     - 127.8
-     - 230.5
+     - 125.6
+     - 228.3
    * - ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` (out)
      - 410
-     - 82.3
-     - 133.3
+     - 80.1
+     - 131.1
    * - ``m_axis_tready`` (in)
      - 410
-     - 59.3
-     - 38.9
+     - 61.5
+     - 41.1
    * - ``ring_in_data``, ``ring_in_valid``
      - 9,000
      - 10,778
@@ -278,16 +301,17 @@ interface in the functional mode at SS with 5% OCV, from the netlist and SPEF vi
      - 216.1
    * - ``scan_in`` (functional mode)
      - 330
-     - 173.3
-     - 50.1
+     - 175.4
+     - 52.2
    * - ``scan_out`` (functional mode)
      - 330
-     - 76.4
-     - 221.4
+     - 74.2
+     - 219.2
 
 Sign-off's ``slack`` check, which times the routed database with its own extraction, gives 9.7 ps of
-setup slack at SS and hold slack of 15.6, 15.9 and 7.9 ps at SS, TT and FF in both modes. The flow's
-own timing of the final database (``logs/6_final.log``) gives the same setup and FF hold figures.
+setup slack at SS and hold slack of 15.6, 15.9 and 7.3 ps at SS, TT and FF in both modes. The worst
+hold at FF is a deframer input into its port register. The ECO's own timing of the final database
+(``logs/6_final.log``) gives the same setup figure and 8.0 ps of hold at FF.
 ``m_axis_tuser[5:4]`` are constant zero, because ``symbolId`` never exceeds 13. In scan shift every
 port has a quarter of the 8 ns period outside the block.
 
@@ -331,11 +355,11 @@ The block's base layers are kept for later changes, which are made in metal only
 Of the 40 clusters, 37 hold 12 cells and stand on a grid over the standard-cell area, one of them
 added where a row site was farthest from a spare flop, and three larger ones of 25 cells stand at
 the middle of the parser, the ring and the egress. Every cluster holds a spare flop. The spares take
-0.14% of the core. The counts, area and distance are from the spare stage's log
-(``logs/4_3_spares.log``), because ``make check-spares`` had not run on the release 1.3 build when
-these notes were read, and the mix is from the build's ``views/dlp_spares.txt``.
+0.14% of the core. The counts, area and distance are from ``make check-spares`` on the release 1.4
+build, and the mix is from its ``views/dlp_spares.txt``. The ECO took one NAND2
+(``spare_c15_nand2_1``), which the list marks as taken; the table counts it.
 
-.. list-table:: Spare cells of the release 1.3 build
+.. list-table:: Spare cells of the release 1.4 build
    :header-rows: 1
 
    * - Cell
@@ -395,13 +419,16 @@ these notes were read, and the mix is from the build's ``views/dlp_spares.txt``.
 left corner of its place in um and its orientation. It is written from the final database by the
 same script as ``make check-spares``, which fails when a spare drives a net or is not fixed, when a
 spare lies more than 10 um from its cluster's centre, or when a row site is more than 40 um from a
-spare flop.
+spare flop. A metal-only change lists the spares that it takes in its build's
+``reports/spares_taken.txt``; the check then requires each of them to drive a cell and to have no
+input left tied, and counts only free spare flops for the distance.
 
 Every spare input is tied low through its cluster's tie cell, and every output but the tie cell's
 is open. The tie nets are named ``spare_*_tie_lo_*``. The spare flops are not ``dont_touch``,
 because the tree builder stops on a ``dont_touch`` flop, and their clock is tied low instead. A
-metal-only change must clear ``dont_touch`` on the spare cells and the tie nets that it uses. A
-spare flop that a change puts into use must join a scan chain in the same change.
+metal-only change must clear ``dont_touch`` on the spare cells and the tie nets that it uses, as
+``eco/acknowledge.tcl`` does. A spare flop that a change puts into use must join a scan chain in the
+same change.
 
 Decap goes in with the route stage, after its repair and before global routing. The route stage's
 log (``logs/6_0_global_route.log`` of the release 1.3 build) gives 30,716 cells and 4,851.9 um2,
@@ -452,7 +479,7 @@ highest. Standard-cell figures exclude the SRAM macros, whose Liberty power is t
 full reports from ``make power-reports`` in the build's ``reports/power``. The spare cells' pins
 are counted as held at 0, since their inputs are tied low and their outputs open.
 
-.. list-table:: Power of the bench runs at SS, release 1.3 build
+.. list-table:: Power of the bench runs at SS, release 1.4 build
    :header-rows: 1
 
    * - Run
@@ -534,7 +561,7 @@ fails when a view does not load or disagrees with the others.
      - all
      - None, it is written by the script of ``make check-spares``
 
-``make check-views`` loaded every view on the release 1.3 build and passed: the netlist with the
+``make check-views`` loaded every view on the release 1.4 build and passed: the netlist with the
 SPEF gives 9.66 ps of setup slack at SS in the functional mode, 0.04 ps from the flow's 9.7 ps, and
 the Liberty views give a ``clk`` latency of 435.0, 338.5 and 284.4 ps at slow, typical and fast. The
 abstract holds 2.53 million obstruction shapes (``views/dlp.lef``). The 43 spare flops have their
@@ -542,7 +569,10 @@ clock tied low, so a top-level run that loads the netlist with ``dlp_func.sdc`` 
 clock pins as unclocked, and they need no clock.
 
 The port budgets in the SDC views refer to the register nearest the mean clock arrival by
-``-reference_pin``, so they stay valid only with this netlist.
+``-reference_pin``, so they stay valid only with this netlist. In the release 1.4 build that is
+``array.u_egress.m_axis_tdata[213]_reg/CLK``. The ECO's new wires moved the mean by 0.007 ps, and
+the nearest pin with it from one 2.2 ps away, so every port slack in the table above moved by
+2.2 ps against release 1.3.
 
 The timing models are written from the functional constraints without driving cells, because a
 driving cell on the clock pin would be counted into every arc and the top level adds its own
@@ -563,7 +593,9 @@ estimates:
 The kit has no layout for the SRAM macros, so ``dlp.gds`` holds them as empty cells, and the
 macro layouts must be merged before chip DRC and LVS.
 
-The release 1.3 run's ``signoff run --record`` gave ``SIGNOFF PASS`` (29 passed, 5 not applicable).
-Setup has 9.7 ps of margin at SS and hold 7.9 ps at FF, the worst clock pin slew is 46.6 ps at TT
-against 60 ps, and the ECO stage's route ended at 0 violations with no clock net changed
-(``logs/6_2_eco.log``).
+The release 1.4 run's ``signoff run signoff/dlp_eco.toml --record`` gave ``SIGNOFF PASS`` (28 passed,
+6 not applicable, the lock among them because the ECO's sign-off runs in the patched copy), and
+``--release`` passed with 29. Setup has 9.7 ps of margin at SS and hold 7.3 ps at FF, the worst
+clock pin slew is 46.6 ps at TT against 60 ps, the ECO's route ended at 0 violations, and its
+``frozen`` check found the ports, clock tree, placement, base layers, pins and outline of release
+1.3 unchanged.

@@ -512,9 +512,12 @@ Resets
 ------
 
 A core reset alone clears every core table, half, window slot and counter; messages and REs in flight
-are lost. ``s_axis_tready`` stays low until the core holds a set from the ring again. After a core
-reset that follows a commit, the core may first take the set of the handshake already under way, and
-takes the committed set with the next one. ``STATUS`` reads 1 only after that. The parser
+are lost. The reset leaves the crossing's acknowledge as it is, so the core answers every request of
+the ring exactly once. When the reset ends while the request that the core has answered is still up,
+the core keeps the set that it took. Otherwise it takes the set of the next request, and
+``s_axis_tready`` stays low until then. After a core reset that follows a commit, the core may first
+hold the set of the handshake already under way, and takes the committed set with the next one.
+``STATUS`` reads 1 only after that. The parser
 starts idle and takes the next beat as beat 0 of a new message. The rest of a message cut by the
 reset is therefore judged by the rules of beats 0 and 1 like any other message. Unless its first two
 beats happen to meet them, it is dropped and counted once as ``UNKNOWN_MSG``. A ring reset

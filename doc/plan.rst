@@ -278,8 +278,10 @@ Clocks, resets and test
 The configuration is written into ring-side staging registers and moved as one complete set by the
 commit register. A four-phase handshake runs continuously: the ring side holds the committed set
 while its request is up, and the core copies it on the synchronized request and returns its error
-counters with the acknowledge. The core therefore always holds a complete set, gets it back by itself
-after either reset, and keeps ``s_axis_tready`` low until it has one.
+counters with the acknowledge. The acknowledge falls only with the request, never in a core reset, so
+each request is answered once and the counter hold stays stable while the ring copies it. The core
+therefore always holds a complete set, keeps the one that it answered through a core reset or gets
+the next one by itself, and keeps ``s_axis_tready`` low until it has one.
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer. The rest of each
 domain is reset synchronously, because the ASAP7 scan flops have no asynchronous reset. While a domain

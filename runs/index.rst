@@ -519,3 +519,23 @@ means the stage did not produce the figure.
      - 0
      - 11,022
      - ``release_1_3.rst``
+   * - acknowledge ECO, first runs in the working build folder
+     - the ECO script of c5b0fa9 without its last report line, on a copy of the release 1.3 run's ``build/dlp``
+     - metal-only ECO to GDS; a trial database passed every check of ``signoff/dlp_eco.toml`` but record; the stage's rerun beside sign-off was killed when the machine ran out of memory; the faults of the first configuration wrote into the real ECO database
+     - +9.7
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 11,022
+     - ``acknowledge_eco.rst``
+   * - release 1.4 run: ``make signoff-eco`` on release 1.3's database
+     - 5f66387 in a fresh clone, ``build/dlp`` a copy of the release 1.3 run's
+     - patched RTL synthesized, ECO with one spare NAND2 and 8 nets routed again, GDS, views, sign-off and own checks; ``SIGNOFF PASS`` (28 passed), ``--release`` SIGNOFF PASS (29 passed); no cell added, moved or resized; power at SS partial 48.28%, idle 15.59% (over 15%), full 15.50 mW
+     - +9.7
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 11,022
+     - ``acknowledge_eco.rst``
